@@ -1,0 +1,110 @@
+# eddy_dfs build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+NUM_THREADS ?= 6
+DESIGN_JSON ?= design.json
+BUILD_DIR ?= build/eddy_dfs
+REPORTS_DIR := $(BUILD_DIR)/reports
+LOG_DIR := $(BUILD_DIR)/logs
+
+RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+CONSTRAINTS := constraints/func.sdc constraints/clocks.sdc
+FLOW_COMMON := flow/settings.tcl flow/common.tcl $(CONSTRAINTS)
+
+export NUM_THREADS
+export RTL_FILES
+export RESULTS_DIR := $(BUILD_DIR)
+export REPORTS_DIR
+export SDC_FILE := constraints/func.sdc
+export TMPDIR := /tmp
+export QT_QPA_PLATFORM := offscreen
+
+OPENROAD := openroad -no_init -exit -threads $(NUM_THREADS)
+TIMED = /usr/bin/time -f "$(1): %e s elapsed, %M kB peak" -a -o $(REPORTS_DIR)/runtime.txt
+
+.PHONY: synth floorplan pdn scan place flow-ci check-floorplan test-check-floorplan ci clean FORCE
+
+synth: $(BUILD_DIR)/1_synth.v
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+pdn: $(BUILD_DIR)/3_pdn.odb
+scan: $(BUILD_DIR)/4_scan.odb
+place: $(BUILD_DIR)/5_place.odb
+
+# Input stamps
+# A stage reruns when the content of its inputs or the thread count changes,
+# not their dates, so a fresh checkout reuses a build folder that still holds
+# the same stages. The stamp is rewritten only when its hash list changes.
+STAMP_DIR := $(BUILD_DIR)/stamps
+define stamp
+	@mkdir -p $(STAMP_DIR)
+	@{ echo "threads $(NUM_THREADS)"; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(STAMP_DIR)/synth: FORCE
+	$(call stamp,$(RTL_FILES) $(DESIGN_JSON) flow/synth.tcl flow/settings.tcl)
+$(STAMP_DIR)/floorplan: $(BUILD_DIR)/1_synth.v FORCE
+	$(call stamp,$(BUILD_DIR)/1_synth.v flow/floorplan.tcl $(FLOW_COMMON))
+$(STAMP_DIR)/pdn: $(BUILD_DIR)/2_floorplan.odb FORCE
+	$(call stamp,$(BUILD_DIR)/2_floorplan.odb flow/pdn.tcl $(FLOW_COMMON))
+$(STAMP_DIR)/scan: $(BUILD_DIR)/3_pdn.odb FORCE
+	$(call stamp,$(BUILD_DIR)/3_pdn.odb flow/scan.tcl $(FLOW_COMMON))
+$(STAMP_DIR)/place: $(BUILD_DIR)/4_scan.odb FORCE
+	$(call stamp,$(BUILD_DIR)/4_scan.odb flow/place.tcl $(FLOW_COMMON))
+
+# Stages
+
+$(BUILD_DIR)/1_synth.v: $(STAMP_DIR)/synth
+	@mkdir -p $(REPORTS_DIR) $(LOG_DIR)
+	$(call TIMED,synth) yosys -c flow/synth.tcl -l $(LOG_DIR)/1_synth.log > /dev/null
+
+$(BUILD_DIR)/2_floorplan.odb: $(STAMP_DIR)/floorplan
+	$(call TIMED,floorplan) $(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOG_DIR)/2_floorplan.log
+
+$(BUILD_DIR)/3_pdn.odb: $(STAMP_DIR)/pdn
+	$(call TIMED,pdn) $(OPENROAD) flow/pdn.tcl 2>&1 | tee $(LOG_DIR)/3_pdn.log
+
+$(BUILD_DIR)/4_scan.odb: $(STAMP_DIR)/scan
+	$(call TIMED,scan) $(OPENROAD) flow/scan.tcl 2>&1 | tee $(LOG_DIR)/4_scan.log
+
+$(BUILD_DIR)/5_place.odb: $(STAMP_DIR)/place
+	$(call TIMED,place) $(OPENROAD) flow/place.tcl 2>&1 | tee $(LOG_DIR)/5_place.log
+
+# Checks
+
+check-floorplan: $(BUILD_DIR)/5_place.odb
+	CHECK_DB=$< $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOG_DIR)/check_floorplan.log
+
+# The check must fail on a database with a turned macro and on a settings
+# value that the design was not built for.
+test-check-floorplan: $(BUILD_DIR)/5_place.odb
+	$(OPENROAD) tests/cases/rotate_macro.tcl > $(LOG_DIR)/rotate_macro.log
+	if CHECK_DB=$(BUILD_DIR)/tests/rotated_macro.odb $(OPENROAD) scripts/check_floorplan.tcl \
+	  > $(LOG_DIR)/check_rotated_macro.log; then echo "check_floorplan passed a turned macro"; exit 1; fi
+	grep '^FAIL macros' $(LOG_DIR)/check_rotated_macro.log
+	if CHECK_DB=$(BUILD_DIR)/5_place.odb CHECK_SETTINGS=tests/cases/utilization_70.tcl \
+	  $(OPENROAD) scripts/check_floorplan.tcl > $(LOG_DIR)/check_utilization_70.log; then \
+	  echo "check_floorplan passed a wrong utilization target"; exit 1; fi
+	grep '^FAIL utilization' $(LOG_DIR)/check_utilization_70.log
+
+flow-ci: place check-floorplan test-check-floorplan
+
+# Tests
+# The model's own tests, the sign-off tool on the RTL and bench, the flow
+# through placement with its checks, and the tool's early run on the placed
+# database. Each step stops the run on its first failure.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_DIR := build/signoff
+
+ci:
+	python3 model/test_model.py
+	python3 model/eddy_dfs_model.py tests/cases/*
+	signoff run signoff/eddy_dfs.toml --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/ci -j $(SIGNOFF_JOBS)
+	$(MAKE) flow-ci
+	signoff run signoff/eddy_dfs.toml --early $(BUILD_DIR)/5_place.odb
+
+clean:
+	rm -rf $(BUILD_DIR)

@@ -1,0 +1,121 @@
+# Loading and checking shared by the openroad stages
+source [file join [file dirname [info script]] settings.tcl]
+
+set result_dir $::env(RESULTS_DIR)
+set report_dir $::env(REPORTS_DIR)
+set sdc_file $::env(SDC_FILE)
+file mkdir $report_dir
+set_thread_count $threads
+
+proc load_libraries {{corners {slow fast}}} {
+  source $::platform_dir/liberty_suppressions.tcl
+  # The kit's FF and SS views of a few XOR and half-adder cells group their
+  # arcs differently. OpenSTA warns for each and times the fast corner from
+  # the arcs that match, which is what we want.
+  suppress_message STA 1111
+  # The SRAM's typical view is read into both corners on purpose.
+  suppress_message STA 1140
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [liberty_files $corner] {
+      read_liberty -corner $corner $lib
+    }
+    read_liberty -corner $corner $::macro_lib
+  }
+}
+
+# Stages through placement time setup alone, so they read the slow corner.
+proc load_checkpoint {name {corners {slow fast}}} {
+  load_libraries $corners
+  read_db $::result_dir/$name.odb
+  read_constraints
+  set_parasitic_layers
+}
+
+# A constraint that matches nothing only warns in OpenSTA, so the warning
+# stops the stage here.
+proc read_constraints {} {
+  utl::teeStringBegin
+  read_sdc $::sdc_file
+  set log [utl::teeStringEnd]
+  set unmatched [regexp -all -line -inline {^.*(?:not found|matched no|no .* objects).*$} $log]
+  if {[llength $unmatched]} {
+    utl::error FLW 1 "constraints match nothing:\n[join $unmatched \n]"
+  }
+}
+
+proc set_parasitic_layers {} {
+  source $::platform_dir/setRC.tcl
+  dict for {layer resistance} $::upper_layer_resistance {
+    set_layer_rc -layer $layer -resistance $resistance -capacitance 1e-10
+  }
+}
+
+# Every endpoint must be timed, and every input and output must have a delay.
+proc check_constraints {} {
+  utl::teeStringBegin
+  check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock -loops -generated_clocks
+  set log [utl::teeStringEnd]
+  if {[regexp {Warning: There (is|are) [0-9]+} $log]} {
+    utl::error FLW 2 "timing checks are incomplete, see check_setup above"
+  }
+}
+
+# Supply pins of every instance must be on VDD or VSS.
+proc check_supply_connections {} {
+  set open {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $type} {
+        lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $open]} {
+    utl::error FLW 3 "[llength $open] supply pins are not connected, first: [lrange $open 0 9]"
+  }
+}
+
+# Every macro is placed inside the core, on the manufacturing grid, and
+# apart from the others.
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[[ord::get_db] getTech] getManufacturingGrid]
+  set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
+  set faults {}
+  foreach inst $macros {
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {![$inst isPlaced]} {
+      lappend faults "$name is not placed"
+      continue
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults "$name lies outside the core"
+    }
+    lassign [$inst getOrigin] x y
+    if {$x % $grid || $y % $grid} {
+      lappend faults "$name is off the manufacturing grid"
+    }
+    foreach other $macros {
+      if {[string compare [$other getName] $name] <= 0 || ![$other isPlaced]} continue
+      set other_box [$other getBBox]
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+          [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        lappend faults "$name overlaps [$other getName]"
+      }
+    }
+  }
+  if {[llength $faults]} {
+    utl::error FLW 4 "illegal macros:\n[join $faults \n]"
+  }
+  utl::info FLW 5 "[llength $macros] macros placed legally"
+}
+
+proc write_checkpoint {name} {
+  write_db $::result_dir/$name.odb
+}

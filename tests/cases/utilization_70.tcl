@@ -1,0 +1,3 @@
+# Bad input for check_floorplan: a utilization target that the placed
+# database was not built for.
+set target_utilization 0.70
