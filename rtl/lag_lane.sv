@@ -4,6 +4,7 @@
 // 10 bits. Stage 3 forms the four real products of newest times the conjugate of older
 // and fetches the sum named by the index, and stage 4 adds the product into that sum,
 // starting from 0 on the symbol's first tone, with each part saturated to 28 bits.
+// Stage 5 writes the new value into the sum register that it belongs to.
 module lag_lane #(
   parameter int SUMS = 11
 ) (
@@ -22,9 +23,9 @@ module lag_lane #(
 
   // Control pipeline
   // The controls arrive with the operand read, one cycle ahead of the operands.
-  logic [4:1]      valid;
+  logic [5:1]      valid;
   logic [3:1]      clear;
-  logic [4:1][3:0] index;
+  logic [5:1][3:0] index;
   logic            zero;
   logic [3:0]      shift;
 
@@ -36,9 +37,9 @@ module lag_lane #(
       zero <= 1'b0;
       shift <= '0;
     end else begin
-      valid <= {valid[3:1], lane_valid};
+      valid <= {valid[4:1], lane_valid};
       clear <= {clear[2:1], lane_clear};
-      index <= {index[3:1], lane_index};
+      index <= {index[4:1], lane_index};
       zero <= lane_zero;
       shift <= lane_shift;
     end
@@ -101,7 +102,8 @@ module lag_lane #(
   end
 
   // Stage 3: products and the sum to add into
-  // A sum is updated once a tone, so the value fetched here is never stale.
+  // A sum is updated once a tone, and its write in stage 5 lands two cycles after
+  // this fetch, so the value fetched here is never stale.
   logic signed [19:0] real_real;
   logic signed [19:0] imag_imag;
   logic signed [19:0] imag_real;
@@ -140,20 +142,33 @@ module lag_lane #(
   logic signed [27:0] base_real;
   logic signed [27:0] base_imag;
   logic [55:0]        total;
+  logic               stage4_clk;
 
   assign base_real = base[27:0];
   assign base_imag = base[55:28];
-  assign total = {saturate28(29'(base_imag) + 29'(imag_real) - 29'(real_imag)),
-                  saturate28(29'(base_real) + 29'(real_real) + 29'(imag_imag))};
 
-  // Lag sums, one clock gate each
+  clock_gate u_stage4_gate (
+    .clk        (clk),
+    .enable     (valid[4]),
+    .test_enable(scan_en),
+    .gated_clk  (stage4_clk)
+  );
+
+  always_ff @(posedge stage4_clk) begin
+    total <= {saturate28(29'(base_imag) + 29'(imag_real) - 29'(real_imag)),
+              saturate28(29'(base_real) + 29'(real_real) + 29'(imag_imag))};
+  end
+
+  // Stage 5: lag sums, one clock gate each
+  // The new value is registered once before it is written, because the eleven sum
+  // registers that it fans out to cost more than the add leaves in the cycle.
   for (genvar k = 0; k < SUMS; k++) begin : g_sum
     logic [55:0] sum;
     logic        sum_clk;
 
     clock_gate u_gate (
       .clk        (clk),
-      .enable     (valid[4] && index[4] == 4'(k)),
+      .enable     (valid[5] && index[5] == 4'(k)),
       .test_enable(scan_en),
       .gated_clk  (sum_clk)
     );

@@ -2,7 +2,8 @@
 // Reports are queued in push order (four entries) and leave one at a time as eleven
 // beats: header, residual energy, received energy and eight beats of four bins. A
 // cancelled report waits at the head of the queue until the envelope unit's bins are
-// valid, and releases the bin buffer once its last bin beat is in the output register.
+// valid, and releases the bin buffer once its last bin beat is in the output stage, where
+// a skid register keeps rpt_ready out of everything but the output register's enable.
 module report_tx (
   input  logic         clk,
   input  logic         rst_n,
@@ -42,6 +43,10 @@ module report_tx (
   logic        head_ready;
   logic        accept;
   logic        output_free;
+  logic        skid_valid;
+  logic        skid_sop;
+  logic [63:0] skid_data;
+  logic        skid_clk;
   logic        send;
   logic        pop;
   logic [63:0] header_beat;
@@ -100,10 +105,9 @@ module report_tx (
     end
   end
 
-  // rpt_ready only enables the output register, so its input budget is not spent
-  // on the beat multiplexer.
-  assign output_free = ~rpt_valid | rpt_ready;
-  assign send = output_free & ((beat != 4'd0) | head_ready);
+  // A beat is sent whenever the skid register is empty, so the queue and the beat
+  // count never wait for rpt_ready.
+  assign send = ~skid_valid & ((beat != 4'd0) | head_ready);
   assign pop = send & (beat == LAST_BEAT);
 
   // Queue pointers and beat count
@@ -137,16 +141,38 @@ module report_tx (
     end
   end
 
-  // Output register
+  // Output stage
+  // Every sent beat is copied into the skid register. The copy is kept when the
+  // output register is stalled, and the output register takes it first once
+  // rpt_ready returns. rpt_ready therefore reaches only the output register's
+  // enable and the skid flag, which keeps its 445 ps input budget off the queue.
+  clock_gate u_skid_gate (
+    .clk        (clk),
+    .enable     (send),
+    .test_enable(scan_en),
+    .gated_clk  (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_sop <= (beat == 4'd0);
+    skid_data <= beat_data;
+  end
+
+  assign output_free = ~rpt_valid | rpt_ready;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      skid_valid <= 1'b0;
       rpt_valid <= 1'b0;
       rpt_sop <= 1'b0;
       rpt_data <= 64'd0;
-    end else if (output_free) begin
-      rpt_valid <= send;
-      rpt_sop <= send & (beat == 4'd0);
-      rpt_data <= send ? beat_data : 64'd0;
+    end else begin
+      skid_valid <= ~output_free & (skid_valid | send);
+      if (output_free) begin
+        rpt_valid <= skid_valid | send;
+        rpt_sop <= skid_valid ? skid_sop : send & (beat == 4'd0);
+        rpt_data <= skid_valid ? skid_data : (send ? beat_data : 64'd0);
+      end
     end
   end
 

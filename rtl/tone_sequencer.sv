@@ -545,10 +545,10 @@ module tone_sequencer #(
   end
 
   // Registered controls
-  // symbol_done follows the last lane read of a symbol by the four lane stages and one
+  // symbol_done follows the last lane read of a symbol by the five lane stages and one
   // cycle, in which every lag sum holds its final value.
   logic       done_start;
-  logic [4:0] done_delay;
+  logic [5:0] done_delay;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -594,7 +594,7 @@ module tone_sequencer #(
       lane_clear <= lane_tone_next.first;
       lane_shift <= lane_tone_next.lane_shift;
       done_start <= done_start_next;
-      done_delay <= {done_delay[3:0], done_start};
+      done_delay <= {done_delay[4:0], done_start};
       if (done_start_next) begin
         done_lane_shift <= lane_tone_next.lane_shift;
         done_bin_shift <= lane_tone_next.bin_shift;
@@ -603,7 +603,7 @@ module tone_sequencer #(
   end
 
   assign lane_index = lane_slot;
-  assign symbol_done = done_delay[4];
+  assign symbol_done = done_delay[5];
 
   // Checks
   // Read ports: the multiplier takes ports 0 and 1, the subtract port 2 and the lanes
