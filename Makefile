@@ -101,7 +101,7 @@ SIGNOFF_DIR := build/signoff
 
 ci:
 	python3 model/test_model.py
-	python3 model/eddy_dfs_model.py tests/cases/*
+	python3 model/eddy_dfs_model.py $(patsubst %/meta.hex,%,$(wildcard tests/cases/*/meta.hex))
 	signoff run signoff/eddy_dfs.toml --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/ci -j $(SIGNOFF_JOBS)
 	$(MAKE) flow-ci
 	signoff run signoff/eddy_dfs.toml --early $(BUILD_DIR)/5_place.odb
