@@ -83,7 +83,7 @@ record a result, which is kept in runs/ and in the sign-off report.
      - medium
      - The budget is restated from SDFHx1 in LVT (about 680 ps of logic), with LVT
        flops on clk and stages of about 600 ps at synthesis.
-     - placed timing at SS in the first placed run in runs/ (not yet recorded)
+     - placed timing at SS in runs place-1 and place-2 (runs/)
    * - R9
      - A decoder slower than one tone per T cycles ran the fixed schedule without
        its operands.

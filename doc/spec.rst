@@ -572,9 +572,11 @@ Status
 item                       status
 =========================  ====================================================
 RTL                        not frozen
-LANES                      3 (default), to be confirmed by the first synthesis
-                           count
-outline                    165 x 205 um core as an estimate, not fixed
+LANES                      3, kept after the first synthesis (65,583 standard
+                           cells at 3 lanes, 68,694 at 4, runs/lanes.rst)
+outline                    182.1 x 227.6 um core at 53.3% utilization in run
+                           place-2, not fixed
+placed timing at SS        WNS -10.5 ps, one failing endpoint, in run place-2
 clock tree budgets         not yet measured
 sign-off                   not yet run
 =========================  ====================================================
