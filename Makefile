@@ -25,13 +25,16 @@ export QT_QPA_PLATFORM := offscreen
 OPENROAD := openroad -no_init -exit -threads $(NUM_THREADS)
 TIMED = /usr/bin/time -f "$(1): %e s elapsed, %M kB peak" -a -o $(REPORTS_DIR)/runtime.txt
 
-.PHONY: synth floorplan pdn scan place flow-ci check-floorplan test-check-floorplan ci clean FORCE
+.PHONY: synth floorplan pdn scan place cts route final signoff signoff-steps flow-ci check-floorplan test-check-floorplan ci clean FORCE
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn: $(BUILD_DIR)/3_pdn.odb
 scan: $(BUILD_DIR)/4_scan.odb
 place: $(BUILD_DIR)/5_place.odb
+cts: $(BUILD_DIR)/6_cts.odb
+route: $(BUILD_DIR)/7_route.odb
+final: $(BUILD_DIR)/6_final.odb
 
 # Input stamps
 # A stage reruns when the content of its inputs or the thread count changes,
@@ -54,6 +57,12 @@ $(STAMP_DIR)/scan: $(BUILD_DIR)/3_pdn.odb FORCE
 	$(call stamp,$(BUILD_DIR)/3_pdn.odb flow/scan.tcl $(FLOW_COMMON))
 $(STAMP_DIR)/place: $(BUILD_DIR)/4_scan.odb FORCE
 	$(call stamp,$(BUILD_DIR)/4_scan.odb flow/place.tcl $(FLOW_COMMON))
+$(STAMP_DIR)/cts: $(BUILD_DIR)/5_place.odb FORCE
+	$(call stamp,$(BUILD_DIR)/5_place.odb flow/cts.tcl flow/reports.tcl $(FLOW_COMMON))
+$(STAMP_DIR)/route: $(BUILD_DIR)/6_cts.odb FORCE
+	$(call stamp,$(BUILD_DIR)/6_cts.odb flow/route.tcl flow/reports.tcl $(FLOW_COMMON))
+$(STAMP_DIR)/final: $(BUILD_DIR)/7_route.odb FORCE
+	$(call stamp,$(BUILD_DIR)/7_route.odb flow/final.tcl flow/gds.py $(FLOW_COMMON))
 
 # Stages
 
@@ -72,6 +81,17 @@ $(BUILD_DIR)/4_scan.odb: $(STAMP_DIR)/scan
 
 $(BUILD_DIR)/5_place.odb: $(STAMP_DIR)/place
 	$(call TIMED,place) $(OPENROAD) flow/place.tcl 2>&1 | tee $(LOG_DIR)/5_place.log
+
+$(BUILD_DIR)/6_cts.odb: $(STAMP_DIR)/cts
+	$(call TIMED,cts) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOG_DIR)/6_cts.log
+
+$(BUILD_DIR)/7_route.odb: $(STAMP_DIR)/route
+	$(call TIMED,route) $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOG_DIR)/7_route.log
+
+# The final database, DEF, netlist and GDS come from one stage.
+$(BUILD_DIR)/6_final.odb: $(STAMP_DIR)/final
+	$(call TIMED,final) $(OPENROAD) flow/final.tcl 2>&1 | tee $(LOG_DIR)/8_final.log
+	$(call TIMED,gds) $(PYTHON_EXE) flow/gds.py 2>&1 | tee $(LOG_DIR)/8_gds.log
 
 # Checks
 
@@ -105,6 +125,22 @@ ci:
 	signoff run signoff/eddy_dfs.toml --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/ci -j $(SIGNOFF_JOBS)
 	$(MAKE) flow-ci
 	signoff run signoff/eddy_dfs.toml --early $(BUILD_DIR)/5_place.odb
+
+# Sign-off
+# The whole flow to GDS, the sign-off command in full and the project's own
+# checks. The command's verdict is OPEN while rows stand in signoff/pending.
+# Wall time and the largest process's peak memory go to signoff_time.txt.
+-include flow/own_checks.mk
+
+signoff:
+	@mkdir -p $(REPORTS_DIR)
+	/usr/bin/time -f "make signoff: %e s elapsed, %M kB peak" -o $(REPORTS_DIR)/signoff_time.txt \
+	  $(MAKE) signoff-steps
+	cat $(REPORTS_DIR)/signoff_time.txt
+
+signoff-steps: final
+	signoff run signoff/eddy_dfs.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/eddy_dfs
+	$(MAKE) own-checks
 
 clean:
 	rm -rf $(BUILD_DIR)

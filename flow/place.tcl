@@ -134,15 +134,22 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set previous_net [[$inst findITerm QN] getNet]
   }
   set gate [odb::dbInst_create $block [$db findMaster $scan_out_gate] scan_out_gate_$chain]
-  set gate_net [odb::dbNet_create $block scan_out_gate_$chain]
+  set gate_net [odb::dbNet_create $block scan_chain_end_$chain]
   [$gate findITerm A] connect $previous_net
   [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
   [$gate findITerm Y] connect $gate_net
   $gate setLocation {*}[[lindex $members end] getLocation]
   $gate setPlacementStatus PLACED
-  lassign [tied_pin [$block findBTerm "scan_out\[$chain\]"]] pin tie
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  lassign [tied_pin $port] pin tie
+  set tied_net [$pin getNet]
   $pin disconnect
   $pin connect $gate_net
+  # Synthesis may have named the shared constant net after the port, which
+  # would give the netlist a wire and a port of one name.
+  if {[$tied_net getName] eq [$port getName]} {
+    $tied_net rename scan_constant_$chain
+  }
   if {[unused [[output_iterm $tie] getNet]]} {
     odb::dbInst_destroy $tie
   }

@@ -19,8 +19,55 @@ sdc = ["constraints/shift.sdc"]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
+# Static drop is judged at the SoC's bumps, one VDD and one VSS bump every
+# 50 um on the M9 straps. The points are printed by scripts/bump_sources.tcl
+# from the power grid stage's database.
+[power]
+sources.VDD = [["M9", 30.160, 27.160], ["M9", 78.160, 27.160], ["M9", 126.160, 27.160], ["M9", 174.160, 27.160], ["M9", 30.160, 77.160], ["M9", 78.160, 77.160], ["M9", 126.160, 77.160], ["M9", 174.160, 77.160], ["M9", 30.160, 127.160], ["M9", 78.160, 127.160], ["M9", 126.160, 127.160], ["M9", 174.160, 127.160], ["M9", 30.160, 177.160], ["M9", 78.160, 177.160], ["M9", 126.160, 177.160], ["M9", 174.160, 177.160], ["M9", 30.160, 227.160], ["M9", 78.160, 227.160], ["M9", 126.160, 227.160], ["M9", 174.160, 227.160]]
+sources.VSS = [["M9", 52.160, 52.160], ["M9", 100.160, 52.160], ["M9", 148.160, 52.160], ["M9", 52.160, 102.160], ["M9", 100.160, 102.160], ["M9", 148.160, 102.160], ["M9", 52.160, 152.160], ["M9", 100.160, 152.160], ["M9", 148.160, 152.160], ["M9", 52.160, 202.160], ["M9", 100.160, 202.160], ["M9", 148.160, 202.160]]
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_latch"]
+reason = "lockup latch where scan chain 0 passes from the cfg_clk flops to the clk flops"
+
+# Clock domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["compute_rst_n_reg", "u_compute_reset.stage_reg"]
+reason = "the compute reset asserts at the pin and is released through its two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["config_rst_n_reg", "u_config_reset.stage_reg"]
+reason = "the configuration reset asserts at the pin and is released through its two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.request_reg", "u_config_sync.acknowledge_reg", "u_status_sync.request_reg", "u_status_sync.acknowledge_reg"]
+reason = "request and acknowledge of the two four-phase handshakes, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.held_data[*]_reg"]
+to = ["config_word[*]_reg"]
+reason = "the configuration word is held while the request is high and loaded on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_sync.held_data[*]_reg"]
+to = ["status_destination[*]_reg"]
+reason = "the status word is held while the request is high and loaded on the synchronized request"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched by the flow after placement"
+
+[[coverage.exclude]]
+module = "symbol_control"
+text = ["if (standby_valid) begin"]
+reason = "The two standby branches under a packet switch cannot be reached. An est_sop is taken only in a cycle that starts with no symbol in process or standby, and a symbol started in that cycle goes into process, so standby_valid is always 0 when the est_sop is handled in the next cycle."
