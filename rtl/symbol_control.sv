@@ -513,8 +513,7 @@ module symbol_control (
       start_number_next = start_number + 16'd1;
     end
 
-    // Decoded-tone stream. Words of the next packet, from a waiting mark, carry the
-    // other epoch until est_sop arrives.
+    // Decoded-tone stream. A mark that waits for est_sop is queued with the other epoch.
     dec_mode_next = dec_mode;
     dec_mode_now = dec_mode;
     dec_tone_next = dec_tone;
@@ -567,14 +566,6 @@ module symbol_control (
             end
           end
         end
-        STREAM_WAIT: begin
-          dec_push = 1'b1;
-          dec_push_epoch = ~epoch_next;
-          dec_tone_next = dec_tone + 10'd1;
-          if (dec_tone == 10'd1023) begin
-            dec_symbol_next = dec_symbol + 16'd1;
-          end
-        end
         default: begin
         end
       endcase
@@ -624,11 +615,6 @@ module symbol_control (
             cpe_symbol_next = cpe_symbol + 16'd1;
             cpe_count_next = cpe_symbol + 16'd1;
           end
-        end
-        STREAM_WAIT: begin
-          cpe_push = 1'b1;
-          cpe_push_epoch = ~epoch_next;
-          cpe_symbol_next = cpe_symbol + 16'd1;
         end
         default: begin
         end
@@ -877,6 +863,11 @@ module symbol_control (
   logic       after_safe;
   logic [2:0] dec_count_next;
   logic [1:0] cpe_count_queued_next;
+  logic       dec_room;
+  logic       cpe_room;
+  logic       est_sop_taken;
+  logic       dec_mark_taken;
+  logic       cpe_mark_taken;
 
   // A word may overwrite its location unless a started symbol from an earlier pass
   // through the pair still has to read it
@@ -910,15 +901,27 @@ module symbol_control (
     // out of these ready paths.
     dec_count_next = dec_count + 3'(dec_push) - 3'(decoded_dead);
     cpe_count_queued_next = cpe_count_queued + 2'(cpe_push) - 2'(phase_dead);
+    dec_room = ({1'b0, dec_count_next} + 4'(dec_ready)) < 4'd4;
+    cpe_room = ({1'b0, cpe_count_queued_next} + 3'(cpe_ready)) < 3'd2;
+
+    // A mark taken at this edge by an active stream waits for est_sop, so ready must
+    // fall at the next edge. The stream mode sees the mark a cycle too late, so we
+    // decode it from the port pins. An est_sop taken at the same edge opens the packet
+    // for the mark, and the stream stays open.
+    est_sop_taken = est_ready & est_valid & est_sop;
+    dec_mark_taken = dec_ready & dec_valid & dec_sop & ~est_sop_taken;
+    cpe_mark_taken = cpe_ready & cpe_valid & cpe_sop & ~est_sop_taken;
     case (dec_mode_next)
-      STREAM_DROP: dec_ready_next = 1'b1;
-      STREAM_WAIT: dec_ready_next = 1'b0;
-      default:     dec_ready_next = ({1'b0, dec_count_next} + 4'(dec_ready)) < 4'd4;
+      STREAM_DROP:   dec_ready_next = 1'b1;
+      STREAM_ARMED:  dec_ready_next = dec_room;
+      STREAM_ACTIVE: dec_ready_next = dec_room & ~dec_mark_taken;
+      default:       dec_ready_next = 1'b0;
     endcase
     case (cpe_mode_next)
-      STREAM_DROP: cpe_ready_next = 1'b1;
-      STREAM_WAIT: cpe_ready_next = 1'b0;
-      default:     cpe_ready_next = ({1'b0, cpe_count_queued_next} + 3'(cpe_ready)) < 3'd2;
+      STREAM_DROP:   cpe_ready_next = 1'b1;
+      STREAM_ARMED:  cpe_ready_next = cpe_room;
+      STREAM_ACTIVE: cpe_ready_next = cpe_room & ~cpe_mark_taken;
+      default:       cpe_ready_next = 1'b0;
     endcase
   end
 
@@ -1100,6 +1103,8 @@ module symbol_control (
       pair_free_at_start: assert (~hold_set | ~guard[hold_pair]);
       standby_not_launched: assert (~(launch & launch_last & launched_all));
       table_not_full: assert (~allocate | ((tail - head) < 4'd8));
+      dec_mark_alone: assert (~dec_port_valid | (dec_mode_now != STREAM_WAIT));
+      cpe_mark_alone: assert (~cpe_port_valid | (cpe_mode_now != STREAM_WAIT));
     end
   end
 

@@ -14,7 +14,6 @@ module eddy_dfs_tb;
   localparam int CLOSED = 2;
   localparam int TIMED_OUT = 3;
   localparam int PENDING = 4;
-  localparam int AMBIGUOUS = 5;
 
   // an input stream as the block sees it
   localparam int NO_PACKET = 0;
@@ -374,6 +373,11 @@ module eddy_dfs_tb;
   bit timeout_flag [MAX_PACKETS][MAX_SYMBOLS];
   bit require_cancelled = 1'b0;
 
+  // est_ready must be low from the second cycle after a symbol start until the
+  // symbol completes, which is at least 1023 tone periods later
+  longint estimate_refused_from = -1;
+  longint estimate_refused_until = -1;
+
   // what CONFIG holds once the pending writes are done
   logic [31:0] config_belief = CONFIG_DEFAULT;
   bit auto_config = 1'b1;
@@ -396,6 +400,8 @@ module eddy_dfs_tb;
     end
     open_index = -1;
     estimate_count = 0;
+    estimate_refused_from = -1;
+    estimate_refused_until = -1;
     for (int s = 0; s < stream_count; s++)
       stream_state[s] = NO_PACKET;
     cursor_packet = 0;
@@ -407,6 +413,7 @@ module eddy_dfs_tb;
   // phase, its first decoded word and the packet's 1024th estimate transfers.
   task automatic update_start(int p, int n);
     longint latest;
+    longint deadline;
     if (fft_first[p][n] < 0 || dec_first[p][n] < 0 || cpe_taken[p][n] < 0 || estimate_done[p] < 0)
       return;
     latest = fft_first[p][n];
@@ -417,10 +424,18 @@ module eddy_dfs_tb;
     if (estimate_done[p] > latest)
       latest = estimate_done[p];
     symbol_start[p][n] = latest;
+    deadline = (n + 2 < MAX_SYMBOLS) ? fft_first[p][n + 2] : -1;
+    if (deadline >= 0 && latest >= deadline)
+      return;
+    if (latest + 1 > estimate_refused_until)
+      estimate_refused_from = latest + 1;
+    if (latest + 1023 * tone_cycles > estimate_refused_until)
+      estimate_refused_until = latest + 1023 * tone_cycles;
   endtask
 
   // Late means that symbol n+2's first FFT word transferred before the start or
-  // in the same cycle.
+  // in the same cycle. An est_sop taken in the cycle of the start or the cycle
+  // after it still closes the symbol.
   function automatic int fate(int p, int n);
     longint start;
     longint deadline;
@@ -428,9 +443,7 @@ module eddy_dfs_tb;
     deadline = (n + 2 < MAX_SYMBOLS) ? fft_first[p][n + 2] : -1;
     if (deadline >= 0 && (start < 0 || start >= deadline))
       return LATE;
-    if (closed_at[p] >= 0 && start == closed_at[p])
-      return AMBIGUOUS;
-    if (closed_at[p] >= 0 && start < 0)
+    if (closed_at[p] >= 0 && (start < 0 || closed_at[p] - start <= 1))
       return CLOSED;
     if (start >= 0)
       return timeout_flag[p][n] ? TIMED_OUT : CANCELLED;
@@ -443,7 +456,6 @@ module eddy_dfs_tb;
       LATE: return "late";
       CLOSED: return "closed by a new packet";
       TIMED_OUT: return "timed out";
-      AMBIGUOUS: return "started in the cycle of the next est_sop";
       default: return "pending";
     endcase
   endfunction
@@ -475,6 +487,8 @@ module eddy_dfs_tb;
   // Every symbol of the old packet that exists and has not started is closed,
   // and each stream waits for its own mark unless one is already held.
   task automatic open_packet(int plan, longint at);
+    estimate_refused_from = -1;
+    estimate_refused_until = -1;
     if (open_index >= 0)
       closed_at[open_index] = at;
     open_index++;
@@ -764,11 +778,6 @@ module eddy_dfs_tb;
     reason = fate(p, n);
     if (reason == PENDING)
       fail($sformatf("report for packet %0d symbol %0d, which has neither started nor been closed", p, n));
-    if (reason == AMBIGUOUS) begin
-      reason = report_beats[0][32] ? CANCELLED : CLOSED;
-      $display("NOTE: packet %0d symbol %0d started in the cycle of the next est_sop, reported %s",
-               p, n, fate_name(reason));
-    end
     if (require_cancelled && reason != CANCELLED)
       fail($sformatf("scenario: packet %0d symbol %0d is %s at the ports", p, n, fate_name(reason)));
     if (scenario_fate[p][n] >= 0 && scenario_fate[p][n] != reason)
@@ -880,6 +889,8 @@ module eddy_dfs_tb;
         fail($sformatf("ready outputs %b%b%b%b (fft est dec cpe) in the first cycle after the compute reset",
                        fft_ready, est_ready, dec_ready, cpe_ready));
     end
+    if (ready_now[EST] && cycle >= estimate_refused_from && cycle < estimate_refused_until)
+      fail($sformatf("est_ready is high %0d cycles after a symbol start", cycle + 2 - estimate_refused_from));
     for (int s = 0; s < stream_count; s++) begin
       if (stream_state[s] == HELD && ready_now[s] && !(s == FFT && !held_second[s]))
         fail($sformatf("%s_ready is high while its start mark waits for est_sop", stream_names[s]));
@@ -948,6 +959,53 @@ module eddy_dfs_tb;
     endcase
   endtask
 
+  // Closing cases: the phase that would start symbol 1 transfers together with
+  // the next est_sop, then one cycle before it
+
+  int close_step = -1;
+  int close_phase = 0;
+  longint close_offer [2];
+
+  function automatic bit close_ready();
+    int p;
+    p = open_index;
+    return p >= 0 && waiting_at_hold(CPE) && waiting_at_hold(EST) && ready_now[CPE] && ready_now[EST] &&
+           fft_first[p][1] >= 0 && dec_first[p][1] >= 0 && estimate_done[p] >= 0;
+  endfunction
+
+  task automatic coordinate_close();
+    case (close_step)
+      0: begin
+        if (close_phase == 0) begin
+          if (close_ready()) begin
+            hold_at[CPE] = -1;
+            hold_at[EST] = -1;
+            close_offer[0] = cycle + 1;
+            close_phase = 1;
+          end
+        end else begin
+          hold_at[CPE] = 1;
+          hold_at[EST] = 0;
+          close_step = 1;
+          close_phase = 0;
+        end
+      end
+      1: begin
+        if (close_phase == 0) begin
+          if (close_ready()) begin
+            hold_at[CPE] = -1;
+            close_offer[1] = cycle + 1;
+            close_phase = 1;
+          end
+        end else begin
+          hold_at[EST] = -1;
+          close_step = 2;
+        end
+      end
+      default: ;
+    endcase
+  endtask
+
   always @(negedge clk) begin
     if (reset_request > 0 && rst_n) begin
       rst_n = 1'b0;
@@ -965,6 +1023,7 @@ module eddy_dfs_tb;
     check_compute_outputs();
     monitor_report();
     coordinate();
+    coordinate_close();
     for (int s = 0; s < stream_count; s++)
       drive_stream(s);
   end
@@ -1396,6 +1455,32 @@ module eddy_dfs_tb;
     push_job(FFT, plan);
     push_job(DEC, plan);
     push_job(CPE, plan, 0, -1, GATE_FFT_DONE, 2);
+    wait_reports(5 + LONG_SYMBOLS);
+
+    // Symbol 1 has its first FFT and decoded words but no phase when the phase of
+    // the late symbol 0 arrives. That phase must not start symbol 1, which becomes
+    // late at symbol 3's first word.
+    plan = plan_packet(WORKLOAD, 1, 4);
+    scenario_fate[2][0] = LATE;
+    scenario_fate[2][1] = LATE;
+    scenario_fate[2][2] = CANCELLED;
+    scenario_fate[2][3] = CANCELLED;
+    hold_at[FFT] = 3 * TONES;
+    hold_at[DEC] = TONES + 2;
+    hold_at[CPE] = 0;
+    send_packet(plan);
+    while (!(waiting_at_hold(FFT) && waiting_at_hold(DEC) && dec_first[2][1] >= 0) && !failed)
+      @(posedge clk);
+    hold_at[CPE] = 1;
+    while (cpe_taken[2][0] < 0 && !failed)
+      @(posedge clk);
+    repeat (8) @(posedge clk);
+    hold_at[FFT] = -1;
+    while (fft_first[2][3] < 0 && !failed)
+      @(posedge clk);
+    repeat (8) @(posedge clk);
+    hold_at[CPE] = -1;
+    hold_at[DEC] = -1;
   endtask
 
   task automatic check_deadline();
@@ -1421,11 +1506,19 @@ module eddy_dfs_tb;
       fail("scenario: no decoded word of the long packet's symbol 0 was queued before it became late");
     if (report_cycle[1][LONG_SYMBOLS - 1] < 0)
       fail("scenario: the long packet's last symbol was not reported");
+    $display("deadline: packet 2, symbol 0 late at %0d, its phase at %0d, symbol 1 late at %0d",
+             fft_first[2][2], cpe_taken[2][0], fft_first[2][3]);
+    if (!(fft_first[2][2] < cpe_taken[2][0] && dec_first[2][1] < cpe_taken[2][0] &&
+          cpe_taken[2][0] < fft_first[2][3] && fft_first[2][3] < cpe_taken[2][1]))
+      fail("scenario: the phase of packet 2 symbol 0 did not arrive between the two deadlines");
   endtask
+
+  int close_packets [3];
 
   task automatic run_abandon();
     int first;
     int second;
+    int marked;
     first = plan_packet(WORKLOAD, 0, 4);
     second = plan_packet(PACKET_B, 0, case_length[PACKET_B]);
     scenario_fate[0][0] = CANCELLED;
@@ -1448,23 +1541,84 @@ module eddy_dfs_tb;
     push_job(CPE, first, 0, 2, GATE_OPENED, 1);
     push_job(CPE, first, 2, -1, GATE_OPENED, 2);
     push_job(CPE, second);
+    wait_reports(4 + plan_length[second]);
+
+    // Packets 2 and 3 are cut at symbol 1, whose phase is the last of its four
+    // words, by an est_sop in the cycle of that phase and in the cycle after it.
+    // Packet 4 must then run clean.
+    close_packets[0] = plan_packet(PACKET_B, 0, 2);
+    close_packets[1] = plan_packet(WORKLOAD, 1, 2);
+    close_packets[2] = plan_packet(PACKET_B, 2, 2);
+    for (int p = 2; p < 5; p++)
+      for (int n = 0; n < 2; n++)
+        scenario_fate[p][n] = (p < 4 && n == 1) ? CLOSED : CANCELLED;
+    hold_at[CPE] = 1;
+    send_packet(close_packets[0]);
+    while (!(job_active[EST] && current_job[EST].plan == close_packets[0] && word[EST] > 0) && !failed)
+      @(posedge clk);
+    hold_at[EST] = 0;
+    send_packet(close_packets[1]);
+    send_packet(close_packets[2]);
+    close_step = 0;
+
+    // Packet 5's decoded and phase marks reach idle inputs, with empty queues,
+    // well before its est_sop, and each must hold its stream until then.
+    drain();
+    marked = plan_packet(PACKET_B, 0, 2);
+    for (int n = 0; n < 2; n++)
+      scenario_fate[5][n] = CANCELLED;
+    first_config(marked);
+    repeat (200) @(posedge clk);
+    push_job(DEC, marked);
+    push_job(CPE, marked);
+    repeat (200) @(posedge clk);
+    push_job(EST, marked);
+    push_job(FFT, marked);
   endtask
 
   task automatic check_abandon();
     if (dec_first[0][2] < 0 || dec_first[0][2] >= estimate_open[1])
       fail("scenario: no decoded word of packet 0 symbol 2 was taken before the next est_sop");
+    if (close_step != 2) begin
+      fail($sformatf("the closing cases stopped at step %0d", close_step));
+      return;
+    end
+    // A phase without a mark in the cycle of est_sop is dropped with its packet.
+    $display("abandon: packet 2 symbol 1 phase offered at %0d, est_sop taken at %0d", close_offer[0], closed_at[2]);
+    $display("abandon: packet 3 symbol 1 started at %0d, est_sop taken at %0d", symbol_start[3][1], closed_at[3]);
+    if (closed_at[2] != close_offer[0] || symbol_start[2][1] >= 0)
+      fail("scenario: packet 2 symbol 1's phase and the next est_sop did not transfer together");
+    if (symbol_start[3][1] != close_offer[1] || closed_at[3] != symbol_start[3][1] + 1)
+      fail("scenario: packet 3 symbol 1 did not start one cycle before the next est_sop");
+    $display("abandon: packet 5 decoded mark at %0d, phase mark at %0d, est_sop taken at %0d", dec_first[5][0],
+             cpe_taken[5][0], estimate_open[5]);
+    if (dec_first[5][0] < 0 || cpe_taken[5][0] < 0 || dec_first[5][0] >= estimate_open[5] ||
+        cpe_taken[5][0] >= estimate_open[5])
+      fail("scenario: the decoded and phase marks of packet 5 did not wait for its est_sop");
   endtask
 
   task automatic run_reset_compute();
     int cut;
     int good;
+    int early;
     cut = plan_packet(WORKLOAD, 0, 4);
     good = plan_packet(PACKET_B, 0, 2);
+
+    // words and marks ahead of the first est_sop, which are all taken and dropped
+    early = plan_packet(PACKET_B, 2, 2);
+    push_job(FFT, early, 0, TONES + 40);
+    push_job(DEC, early, 0, TONES + 40);
+    push_job(CPE, early);
+    while ((jobs_done[FFT] < 1 || jobs_done[DEC] < 1 || jobs_done[CPE] < 1) && !failed)
+      @(posedge clk);
+    if (cycle > compute_exit_cycle + 2 * TONES + 200)
+      fail("scenario: the words ahead of the first est_sop were not taken at once");
+
     first_config(cut);
     send_packet(cut);
 
     // reset in the data of symbol 1, the streams going on with the cut packet
-    wait_words(FFT, 0, TONES + 300);
+    wait_words(FFT, 1, TONES + 300);
     compute_reset(3);
     push_job(EST, good);
     push_job(FFT, good);
@@ -1614,6 +1768,7 @@ module eddy_dfs_tb;
 
   task automatic run_registers();
     logic [31:0] expected;
+    longint idle_start;
 
     // reset values over the whole address space
     for (int address = 0; address < 256; address++) begin
@@ -1659,6 +1814,26 @@ module eddy_dfs_tb;
     first_config(last_plan);
     send_packet(last_plan);
     follow_symbols(last_plan, 1'b1);
+
+    // ISSUE_INTERVAL saturates when the next symbol comes 65,536 cycles or more
+    // after the last one, and the registers keep working while the block is idle
+    reg_read(REG_ISSUE_INTERVAL, expected);
+    idle_start = cycle;
+    while (cycle < idle_start + 65536) begin
+      repeat (16384) @(posedge clk);
+      post_access(1'b1, REG_SCRATCH, cycle[31:0]);
+      post_expect(REG_SCRATCH, cycle[31:0], "SCRATCH while idle");
+      post_expect(REG_ISSUE_INTERVAL, expected, "ISSUE_INTERVAL while idle");
+      wait_registers();
+    end
+    last_plan = plan_packet(CONFIG_CASE, 1, 1);
+    first_config(last_plan);
+    send_packet(last_plan);
+    wait_reports(reports_received + 1);
+    wait_cfg_cycles(STATUS_DELAY);
+    post_expect(REG_ISSUE_INTERVAL, 32'hffff, "ISSUE_INTERVAL after a long gap");
+    post_expect(REG_ISSUE_SPAN, 1023 * tone_cycles, "ISSUE_SPAN after a long gap");
+    wait_registers();
   endtask
 
   // est_ready stays low from the second cycle after a symbol start until the
@@ -1776,7 +1951,8 @@ module eddy_dfs_tb;
     for (int index = 0; index < case_count; index++)
       if (case_needed[index] && !failed)
         load_case(index);
-    if (test_name == "stalls" || test_name == "modulations" || test_name == "abandon")
+    if (test_name == "stalls" || test_name == "modulations" || test_name == "abandon" || test_name == "deadline" ||
+        test_name == "registers")
       watchdog_limit = 250000;
 
     // both resets released, then the lane count
