@@ -4,7 +4,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 
-NUM_THREADS ?= 6
+NUM_THREADS ?= 8
 DESIGN_JSON ?= design.json
 BUILD_DIR ?= build/eddy_dfs
 REPORTS_DIR := $(BUILD_DIR)/reports
@@ -122,14 +122,17 @@ SIGNOFF_DIR := build/signoff
 ci:
 	python3 model/test_model.py
 	python3 model/eddy_dfs_model.py $(patsubst %/meta.hex,%,$(wildcard tests/cases/*/meta.hex))
-	signoff run signoff/eddy_dfs.toml --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/ci -j $(SIGNOFF_JOBS)
+	signoff run signoff/eddy_dfs.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/ci -j $(SIGNOFF_JOBS)
 	$(MAKE) flow-ci
 	signoff run signoff/eddy_dfs.toml --early $(BUILD_DIR)/5_place.odb
 
 # Sign-off
 # The whole flow to GDS, the sign-off command in full and the project's own
-# checks. The command's verdict is OPEN while rows stand in signoff/pending.
-# Wall time and the largest process's peak memory go to signoff_time.txt.
+# checks with their failing inputs. Every step runs even when one before it
+# fails, and the target fails unless the verdict is PASS or OPEN and every
+# FAIL line of the own checks stands in signoff/pending under its figure's
+# name. Wall time and the largest process's peak memory go to
+# signoff_time.txt.
 -include flow/own_checks.mk
 
 signoff:
@@ -139,8 +142,15 @@ signoff:
 	cat $(REPORTS_DIR)/signoff_time.txt
 
 signoff-steps: final
-	signoff run signoff/eddy_dfs.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/eddy_dfs
-	$(MAKE) own-checks
+	-signoff run signoff/eddy_dfs.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/eddy_dfs 2>&1 | tee $(REPORTS_DIR)/signoff.log
+	-$(MAKE) own-checks
+	-$(MAKE) test-own-checks
+	tail -1 $(REPORTS_DIR)/signoff.log | grep -E '^SIGNOFF (PASS|OPEN)'
+	for report in scan_shift reset_x layout_figures; do test -s $(REPORTS_DIR)/own/$$report.txt; done
+	open=$$(awk '$$1 == "FAIL" { print $$2 }' $(REPORTS_DIR)/own/*.txt); \
+	for figure in $$open; do \
+	  grep -q "^$$figure " signoff/pending || { echo "own check $$figure failed and is not pending"; exit 1; }; \
+	done
 
 clean:
 	rm -rf $(BUILD_DIR)

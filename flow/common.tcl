@@ -119,3 +119,20 @@ proc check_macros {} {
 proc write_checkpoint {name} {
   write_db $::result_dir/$name.odb
 }
+
+# A synchronizer's first stage must feed its second stage alone, so no chain
+# ends on a flop that takes data from the other clock. Such a flop trades
+# places with the one before it.
+proc takes_from {inst registers} {
+  foreach cell [get_fanin -to [get_pins [$inst getName]/D] -startpoints_only -only_cells -flat] {
+    set source [sta::sta_to_db_inst $cell]
+    if {$source ne "NULL" && [dict exists $registers [$source getName]]} { return 1 }
+  }
+  return 0
+}
+
+proc clear_end {members registers} {
+  set last [expr {[llength $members] - 1}]
+  while {$last > 0 && [takes_from [lindex $members $last] $registers]} { incr last -1 }
+  return [concat [lreplace $members $last $last] [list [lindex $members $last]]]
+}

@@ -13,11 +13,26 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set macro_clock_pin clk
 set macro_clock_source u_addr_gate.u_icg
 set macro_clock_buffer BUFx4_ASAP7_75t_L
+set clock_gate_master ICGx3_ASAP7_75t_L
 
 # Clock nets are estimated on M5, where the router puts the trunks. The
 # platform's default clock RC is close to three times M5's resistance and
 # would make the tree builder over-buffer.
 set_wire_rc -clock -layer $clock_wire_layer
+
+# Clock gates
+# The RTL's gates are RVT x1 cells, which put about a third of the insertion
+# delay of a gated branch into the gate itself. They become LVT x3 cells, as
+# strong as the tree's buffers.
+set gate_master [[ord::get_db] findMaster $clock_gate_master]
+set gates 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+    incr gates
+  }
+}
+utl::info FLW 43 "$gates clock gates set to $clock_gate_master"
 
 # SRAM clock pins
 # The tree builder would put the eight macros on a tree of their own, with
@@ -32,22 +47,28 @@ foreach inst $macros {
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -balance_levels -repair_clock_nets
 
-# Each macro takes its clock from the net that feeds its address clock gate,
-# through a buffer of its own beside the clock pin so that the leaf net does
-# not carry the wire to the macro. The gate and the buffers below it put the
-# pin registers behind the macro by the offset that the SRAM's input hold
-# needs.
+# Each macro takes its clock through a buffer of its own beside the clock
+# pin, driven from the net one level above its address gate's leaf net. The
+# buffer then arrives about with that leaf net, and the gate and its branch
+# put the pin registers behind the macro by the offset that the SRAM's input
+# hold needs.
 foreach inst $macros {
   set wrapper [join [lrange [split [$inst getName] .] 0 end-1] .]
   set gate [$block findInst $wrapper.$macro_clock_source]
   if {$gate eq "NULL"} {
     utl::error FLW 40 "no clock gate $wrapper.$macro_clock_source for [$inst getName]"
   }
+  set leaf_net [[$gate findITerm CLK] getNet]
+  set leaf_driver [lindex [lmap iterm [$leaf_net getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }] 0]
+  set source_net $leaf_net
+  if {$leaf_driver ne "" && [string match BUF* [[$leaf_driver getMaster] getName]]} {
+    set source_net [[$leaf_driver findITerm A] getNet]
+  }
   set pin [$inst findITerm $macro_clock_pin]
-  $pin connect [[$gate findITerm CLK] getNet]
+  $pin connect $source_net
   lassign [$pin getAvgXY] found x y
   set dbu [$block getDbUnitsPerMicron]
-  insert_buffer -buffer_cell $macro_clock_buffer -net [[$pin getNet] getName] \
+  insert_buffer -buffer_cell $macro_clock_buffer -net [$source_net getName] \
     -load_pins [list [$inst getName]/$macro_clock_pin] \
     -location [list [expr {double($x) / $dbu - 3.0}] [expr {double($y) / $dbu}]] \
     -buffer_name ${wrapper}.macro_clock_buffer -net_name ${wrapper}.macro_clock
@@ -57,6 +78,81 @@ utl::info FLW 41 "[llength $macros] macro clock pins joined the register tree"
 # Legalize the tree
 global_connect
 detailed_placement
+
+# Scan chains by clock branch
+# The chains were cut by location before the tree existed, so neighbours in a
+# chain often sit on different branches, and each such step needs hold
+# buffers on SI. Within each chain the flops are now grouped by the leaf net
+# of their clock, groups in the order of their mean place in the chain, so
+# that most steps stay on one leaf. The chain's members, length and ends do
+# not change, and no chain ends on a synchronizer's first stage.
+set config_registers {}
+foreach cell [all_registers -clock cfg_clk -cells] { dict set config_registers [[sta::sta_to_db_inst $cell] getName] 1 }
+set chains {}
+foreach inst [$block getInsts] {
+  set chain [odb::dbIntProperty_find $inst scan_chain]
+  if {$chain eq "NULL"} continue
+  dict lappend chains [$chain getValue] [list [[odb::dbIntProperty_find $inst scan_position] getValue] $inst]
+}
+if {[dict size $chains] != $scan_chains} {
+  utl::error FLW 44 "[dict size $chains] chains carry their positions, not $scan_chains"
+}
+set steps_before 0
+set steps_after 0
+set orphans {}
+dict for {chain entries} $chains {
+  set members [lmap entry [lsort -integer -index 0 $entries] { lindex $entry 1 }]
+  set head [[[lindex $members 0] findITerm SI] getNet]
+  set groups {}
+  set index 0
+  foreach inst $members {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] [list $index $inst]
+    incr index
+  }
+  set keyed {}
+  dict for {leaf group} $groups {
+    set mean [expr {[tcl::mathop::+ {*}[lmap entry $group { lindex $entry 0 }]] / double([llength $group])}]
+    lappend keyed [list $mean [lmap entry $group { lindex $entry 1 }]]
+  }
+  set order [clear_end [concat {*}[lmap entry [lsort -real -index 0 $keyed] { lindex $entry 1 }]] $config_registers]
+  foreach inst $members next [lrange $members 1 end] {
+    if {$next ne "" && [[$inst findITerm CLK] getNet] ne [[$next findITerm CLK] getNet]} { incr steps_before }
+  }
+  set previous_net $head
+  foreach inst $order {
+    set si [$inst findITerm SI]
+    set old_net [$si getNet]
+    if {$old_net ne $previous_net} {
+      lappend orphans $old_net
+      $si disconnect
+      $si connect $previous_net
+    }
+    set previous_net [[$inst findITerm QN] getNet]
+  }
+  foreach inst $order next [lrange $order 1 end] {
+    if {$next ne "" && [[$inst findITerm CLK] getNet] ne [[$next findITerm CLK] getNet]} { incr steps_after }
+  }
+  set gate_pin [[$block findInst scan_out_gate_$chain] findITerm A]
+  if {[$gate_pin getNet] ne $previous_net} {
+    lappend orphans [$gate_pin getNet]
+    $gate_pin disconnect
+    $gate_pin connect $previous_net
+  }
+}
+# Buffers that only fed a moved SI pin are removed.
+set removed 0
+foreach net [lsort -unique $orphans] {
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set driver [[lindex [$net getITerms] 0] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} break
+    set input_net [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+    set net $input_net
+  }
+}
+utl::info FLW 45 "scan steps between clock leaves: $steps_before before, $steps_after after; $removed buffers removed"
 
 # Port budgets now count from the built tree, so the constraints are read
 # again with propagated clocks.

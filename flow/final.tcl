@@ -6,9 +6,13 @@ set ::clock_tree_built 1
 load_checkpoint 7_route
 
 # Fill
-# Fillers only. Decap cells placed after routing can break spacing to the
-# wires on M1, so the stage adds none.
-set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Fillers only, in each Vt, since the placer fills each gap with the implant
+# of its neighbours. Decap cells placed after routing can break spacing to
+# the wires on M1, so the stage adds none.
+set fill_cells {}
+foreach vt {L R SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
 filler_placement $fill_cells
 check_placement -verbose
 global_connect

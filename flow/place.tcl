@@ -50,23 +50,6 @@ proc serpentine {insts strip_height} {
   return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
 }
 
-# A synchronizer's first stage must feed its second stage alone, so no chain
-# ends on a flop that takes data from the other clock. Such a flop trades
-# places with the one before it.
-proc takes_from {inst registers} {
-  foreach cell [get_fanin -to [get_pins [$inst getName]/D] -startpoints_only -only_cells -flat] {
-    set source [sta::sta_to_db_inst $cell]
-    if {$source ne "NULL" && [dict exists $registers [$source getName]]} { return 1 }
-  }
-  return 0
-}
-
-proc clear_end {members registers} {
-  set last [expr {[llength $members] - 1}]
-  while {$last > 0 && [takes_from [lindex $members $last] $registers]} { incr last -1 }
-  return [concat [lreplace $members $last $last] [list [lindex $members $last]]]
-}
-
 set strip_height [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 set config_order [clear_end [serpentine $config_flops $strip_height] $compute_registers]
 set compute_order [serpentine $compute_flops $strip_height]
@@ -128,10 +111,16 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     $latch setPlacementStatus PLACED
     set previous_net $lockup_net
   }
+  # Each compute flop keeps its chain and place, so that the clock-tree
+  # stage can reorder a chain by clock branch.
+  set position 0
   foreach inst $members {
     [$inst findITerm SI] disconnect
     [$inst findITerm SI] connect $previous_net
     set previous_net [[$inst findITerm QN] getNet]
+    odb::dbIntProperty_create $inst scan_chain $chain
+    odb::dbIntProperty_create $inst scan_position $position
+    incr position
   }
   set gate [odb::dbInst_create $block [$db findMaster $scan_out_gate] scan_out_gate_$chain]
   set gate_net [odb::dbNet_create $block scan_chain_end_$chain]

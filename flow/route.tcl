@@ -17,19 +17,21 @@ write_guides $result_dir/route.guide
 write_checkpoint 7_1_global_route
 
 # Repair on global-route parasitics
-# Shift paths are repaired too, as at the clock tree.
+# Shift paths are repaired too, as at the clock tree. The repair runs
+# without incremental routing, which stopped with GRT-0228 here, and the
+# whole design is routed globally again afterwards in a few seconds.
 unset_case_analysis [get_ports {scan_en scan_in[*]}]
 estimate_parasitics -global_routing
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 3 -max_buffer_percent 10
 set_dont_use $hold_cells
 detailed_placement
+check_placement -verbose
 global_connect
-global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
+global_route -congestion_iterations 50 -congestion_report_file $report_dir/congestion_repair.rpt -verbose
 read_constraints
 estimate_parasitics -global_routing
 
@@ -49,7 +51,7 @@ write_checkpoint 7_2_repaired
 # nothing to find and no diodes are inserted. It still runs after routing.
 
 # Detailed route
-detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+detailed_route -output_drc $report_dir/route_drc.rpt \
   -droute_end_iter 64 -verbose 1
 check_antennas -report_file $report_dir/antennas.rpt
 if {![design_is_routed]} {

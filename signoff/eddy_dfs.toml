@@ -2,10 +2,14 @@ include = "signoff/eddy_dfs.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow's build folder; -D build=FOLDER judges another one.
+[vars]
+build = "build/eddy_dfs"
+
 [files]
-synth = "build/eddy_dfs/1_synth.v"
-odb = "build/eddy_dfs/6_final.odb"
-gds = "build/eddy_dfs/6_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 [[mode]]
 name = "func"
