@@ -5,6 +5,8 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 NUM_THREADS ?= 8
+# Detailed routing is most of the run and scales further.
+ROUTE_THREADS ?= 12
 DESIGN_JSON ?= design.json
 BUILD_DIR ?= build/eddy_dfs
 REPORTS_DIR := $(BUILD_DIR)/reports
@@ -43,7 +45,7 @@ final: $(BUILD_DIR)/6_final.odb
 STAMP_DIR := $(BUILD_DIR)/stamps
 define stamp
 	@mkdir -p $(STAMP_DIR)
-	@{ echo "threads $(NUM_THREADS)"; sha256sum $(1); } > $@.new
+	@{ echo "threads $(or $(2),$(NUM_THREADS))"; sha256sum $(1); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -60,7 +62,7 @@ $(STAMP_DIR)/place: $(BUILD_DIR)/4_scan.odb FORCE
 $(STAMP_DIR)/cts: $(BUILD_DIR)/5_place.odb FORCE
 	$(call stamp,$(BUILD_DIR)/5_place.odb flow/cts.tcl flow/reports.tcl $(FLOW_COMMON))
 $(STAMP_DIR)/route: $(BUILD_DIR)/6_cts.odb FORCE
-	$(call stamp,$(BUILD_DIR)/6_cts.odb flow/route.tcl flow/reports.tcl $(FLOW_COMMON))
+	$(call stamp,$(BUILD_DIR)/6_cts.odb flow/route.tcl flow/reports.tcl $(FLOW_COMMON),$(ROUTE_THREADS))
 $(STAMP_DIR)/final: $(BUILD_DIR)/7_route.odb FORCE
 	$(call stamp,$(BUILD_DIR)/7_route.odb flow/final.tcl flow/gds.py $(FLOW_COMMON))
 
@@ -86,7 +88,8 @@ $(BUILD_DIR)/6_cts.odb: $(STAMP_DIR)/cts
 	$(call TIMED,cts) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOG_DIR)/6_cts.log
 
 $(BUILD_DIR)/7_route.odb: $(STAMP_DIR)/route
-	$(call TIMED,route) $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOG_DIR)/7_route.log
+	$(call TIMED,route) env NUM_THREADS=$(ROUTE_THREADS) openroad -no_init -exit -threads $(ROUTE_THREADS) \
+	  flow/route.tcl 2>&1 | tee $(LOG_DIR)/7_route.log
 
 # The final database, DEF, netlist and GDS come from one stage.
 $(BUILD_DIR)/6_final.odb: $(STAMP_DIR)/final
