@@ -55,7 +55,7 @@ write_checkpoint 7_2_repaired
 # nothing to find and no diodes are inserted. It still runs after routing.
 
 # Detailed route
-# The router stops after three passes, with whatever faults are left, so
+# The router stops after its pass 3, the fourth, with whatever faults are left, so
 # that a first pass of the whole flow ends in a known time.
 detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter 3 -verbose 1
 check_antennas -report_file $report_dir/antennas.rpt
