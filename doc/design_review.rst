@@ -76,7 +76,8 @@ record a result, which is kept in runs/ and in the sign-off report.
      - medium
      - Each macro is clocked about 30 ps ahead of its pin registers, and the
        remaining hold cells are counted in the size estimate and the channels.
-     - hold at FF in the first full sign-off run (not yet run)
+     - runs cts-2 and route-1 (macro clock offset), hold at FF in sign-off run
+       signoff-1
    * - R8
      - The stage budget allowed 70 ps for the scan flop, which takes 96 to 114 ps
        in LVT and 124 to 154 ps in RVT, and its sum was wrong (762 ps, not 700).
@@ -124,7 +125,7 @@ record a result, which is kept in runs/ and in the sign-off report.
        stay within the sign-off skew at both corners.
      - low
      - The clock tree serves them as one balanced group, with a 44 ps budget.
-     - port-register skew in the first full sign-off run (not yet run)
+     - port-register skew in sign-off run signoff-1 (clocks check)
    * - R16
      - A register access whose handshake spans cfg_rst_n can be performed twice.
      - low

@@ -292,22 +292,22 @@ follow every two cycles. Addresses are register numbers. Reads of unlisted addre
 return 0, and writes to them and to read-only registers are acknowledged and have no
 effect.
 
-=======  ==============  ======  =========  ==========================================
-address  name            access  reset      fields
-=======  ==============  ======  =========  ==========================================
-0x00     CONFIG          RW      0x00000A06 3:0 lane shift, 12:8 bin shift,
-                                            other bits read 0
-0x01     LANES           RO      LANES      3:0 number of lag lanes (3 or 4)
-0x02     DROPPED         RO      0          15:0 reports dropped, saturating
-0x03     CLOSED          RO      0          15:0 late symbols, 31:16 timed-out
-                                            symbols, each saturating
-0x04     ISSUE_SPAN      RO      0          15:0 cycles from the first to the last
-                                            tone issue of the latest completed symbol
-0x05     ISSUE_INTERVAL  RO      0          15:0 cycles between the first tone issues
-                                            of the latest two symbols in process,
-                                            saturating at 65,535
-0x07     SCRATCH         RW      0          31:0 free for software
-=======  ==============  ======  =========  ==========================================
+=======  ==============  ======  ==========  ==========================================
+address  name            access  reset       fields
+=======  ==============  ======  ==========  ==========================================
+0x00     CONFIG          RW      0x00000A06  3:0 lane shift, 12:8 bin shift,
+                                             other bits read 0
+0x01     LANES           RO      LANES       3:0 number of lag lanes (3 or 4)
+0x02     DROPPED         RO      0           15:0 reports dropped, saturating
+0x03     CLOSED          RO      0           15:0 late symbols, 31:16 timed-out
+                                             symbols, each saturating
+0x04     ISSUE_SPAN      RO      0           15:0 cycles from the first to the last
+                                             tone issue of the latest completed symbol
+0x05     ISSUE_INTERVAL  RO      0           15:0 cycles between the first tone issues
+                                             of the latest two symbols in process,
+                                             saturating at 65,535
+0x07     SCRATCH         RW      0           31:0 free for software
+=======  ==============  ======  ==========  ==========================================
 
 Configuration reaches the compute domain, and DROPPED, CLOSED, ISSUE_SPAN and
 ISSUE_INTERVAL come back, through free-running handshakes that carry the whole word

@@ -360,8 +360,12 @@ core is
 
 and with the height 1.25 times the width that is 164 x 205 um. We take 165 x 205 um
 (33,825 um2, 55% on the estimate). The outline is fixed at RTL freeze from the
-measured area. Until then the flow sizes the core from the synthesized cell area,
-grown by an allowance for repair, clock tree and hold buffers.
+measured area. The flow sizes the core from the synthesized cell area, grown by
+an allowance for repair, clock tree and hold buffers. At RTL freeze (commit
+fd782ce) the routed design of run route-1 measured 23,142 um2 of cells, taps and
+macros, which at 56% needs 41,330 um2. The core of that run, 181.9 x 227.3 um
+(41,347 um2) at an aspect of 1.25, is therefore the fixed outline, in a die of
+186.2 x 231.7 um.
 
 ::
 
@@ -502,25 +506,36 @@ arrival at both corners, so the clock tree serves them as one balanced group.
 Clock tree
 ~~~~~~~~~~
 
-The budgets below follow from the timing budget. No clock tree has been built yet,
-so nothing in the last column is measured.
+The budgets below follow from the timing budget. The flow builds both trees with
+LVT buffers and estimates their wires on M5. Before the tree is built the RTL's
+clock gates become ICGx3 LVT cells, and the SRAM clock pins leave the clock net.
+Each SRAM then takes its clock through a buffer of its own, fed from the net one
+level above its address gate's leaf net, so that the gate and its branch put the
+pin registers behind the macro. After the tree the scan chains are reordered by
+clock leaf net, which keeps most shift steps on one leaf and saves hold buffers.
+The last column gives the figures of run cts-2 (placement parasitics, latency
+as the mean of early and late arrival, as the clock-tree stage reports it) and
+of run route-1 (extracted, nominal latency without derates, as the layout
+figures script reports it, skew as the spread over every flop).
 
-========================================  ===============  ===========================  ========
+========================================  ===============  ===========================  ========================
 item                                      budget           derived from                 measured
-========================================  ===============  ===========================  ========
-clk insertion delay at SS                 at most 300 ps   30 ps of clock derate at     not yet
-                                                           5% early plus 5% late
-clk skew between flops at SS              at most 40 ps    half of the 80 ps between    not yet
-                                                           680 ps and a 600 ps stage
-port registers to mean arrival, SS, FF    at most 44 ps    the specification, 5% of     not yet
+========================================  ===============  ===========================  ========================
+clk insertion delay at SS                 at most 300 ps   30 ps of clock derate at     cts-2: mean 362 ps,
+                                                           5% early plus 5% late        latest 423 ps; route-1:
+                                                                                        latest 258.6 ps (met)
+clk skew between flops at SS              at most 40 ps    half of the 80 ps between    cts-2: 111 ps; route-1:
+                                                           680 ps and a 600 ps stage    67.2 ps (missed)
+port registers to mean arrival, SS, FF    at most 44 ps    the specification, 5% of     signoff-1: passed
                                                            the period
-macro clock ahead of its pin registers    30 ps, at least  SRAM hold at FF              not yet
-                                          22 ps
-cfg_clk                                   no tight budget  5 ns period, crossings       not yet
-                                                           timed without clock latency
-clk against cfg_clk in shift              half a period    lockup latch at the chain    not yet
+macro clock ahead of its pin registers    30 ps, at least  SRAM hold at FF              cts-2: -21 to +19 ps at
+                                          22 ps                                         SS; route-1: -13.1 ps at
+                                                                                        FF (missed)
+cfg_clk                                   no tight budget  5 ns period, crossings       route-1: latest 99.9 ps
+                                                           timed without clock latency  at SS
+clk against cfg_clk in shift              half a period    lockup latch at the chain    route-1: 139.1 ps at SS
                                                            junction
-========================================  ===============  ===========================  ========
+========================================  ===============  ===========================  ========================
 
 Power and grid
 --------------
@@ -571,12 +586,16 @@ Status
 =========================  ====================================================
 item                       status
 =========================  ====================================================
-RTL                        not frozen
+RTL                        frozen at commit fd782ce
 LANES                      3, kept after the first synthesis (65,583 standard
                            cells at 3 lanes, 68,694 at 4, runs/lanes.rst)
-outline                    182.1 x 227.6 um core at 53.3% utilization in run
-                           place-2, not fixed
-placed timing at SS        WNS -10.5 ps, one failing endpoint, in run place-2
-clock tree budgets         not yet measured
-sign-off                   not yet run
+outline                    core 181.9 x 227.3 um (41,347 um2, aspect 1.25) in a
+                           die of 186.2 x 231.7 um, from the routed area of
+                           23,142 um2 at 56% (run route-1)
+routed timing              setup -11.6 ps at SS, hold -4.7 ps at FF and
+                           -135.9 ps in shift mode, in sign-off run signoff-1
+clock tree budgets         measured in runs cts-2 and route-1, see section
+                           Clock tree
+sign-off                   full run signoff-1 on route-1, not signed off, every
+                           failing item in signoff/pending
 =========================  ====================================================

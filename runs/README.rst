@@ -2,10 +2,13 @@ Runs
 ====
 
 Every run that decided something about the design is listed here, with the
-commit of the files it ran from. Timing is at the slow corner (SS) with ideal
-clocks, 5% derates early and late and the setup uncertainty of the functional
-constraints, at 888.8 ps. Cells include the 8 macros and the tap cells. The
-pictures are reduced copies of the flow's place.png.
+commit of the files it ran from. Setup is at the slow corner (SS) and hold at
+the fast corner (FF), with 5% derates early and late and the uncertainty of the
+functional constraints, at 888.8 ps. Clocks are ideal at placement and
+propagated from the clock-tree stage on. Parasitics are the stage's own:
+placement estimates, global-route estimates, or extraction after detailed
+routing. Cells include the 8 macros and the tap cells, not the fillers. The
+pictures are reduced copies of the flow's place.png and final.png.
 
 .. list-table::
    :header-rows: 1
@@ -15,7 +18,7 @@ pictures are reduced copies of the flow's place.png.
      - stage
      - WNS (ps)
      - TNS (ps)
-     - failing endpoints
+     - failing endpoints, hold
      - cells
      - utilization
      - record
@@ -46,6 +49,48 @@ pictures are reduced copies of the flow's place.png.
      - 73,462
      - 53.3%
      - `place-2.rst <place-2.rst>`_
-
-Runs that have not been made yet: clock trees, routing, the full sign-off run
-in both modes and hold at the fast corner after the clock trees are built.
+   * - cts-1
+     - 3d58901, on place-2's database
+     - clock trees
+     - 0.0
+     - 0.0
+     - 0; hold +4.4 ps, 5,806 hold buffers
+     - 82,473
+     - 56%
+     - `cts-1.rst <cts-1.rst>`_
+   * - place-3
+     - 6baba6a
+     - placement
+     - -51.7
+     - -2,203.8
+     - see record
+     - 73,854
+     - 54%
+     - `route-1.rst <route-1.rst>`_
+   * - cts-2
+     - 6baba6a
+     - clock trees
+     - 0.0
+     - 0.0
+     - 0; hold -1.3 ps, 2,164 hold buffers
+     - 79,639
+     - 56%
+     - `cts-2.rst <cts-2.rst>`_
+   * - route-1, global route
+     - 1853b5b
+     - global route, no overflow
+     - -22.5
+     - -178.0
+     - see record; hold +1.0 ps
+     - 79,887
+     - 56%
+     - `route-1.rst <route-1.rst>`_
+   * - route-1, signoff-1
+     - 1853b5b
+     - detailed route (161 router faults after pass 3), GDS, full sign-off
+     - -11.6
+     - -19.4
+     - 3; hold -4.7 ps at FF, -135.9 ps in shift mode
+     - 79,887
+     - 55.97%
+     - `route-1.rst <route-1.rst>`_

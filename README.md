@@ -8,56 +8,133 @@ One report a symbol leaves on the report stream. The block is one flat hard
 macro in the ASAP7 kit at 1.125 GHz (888.8 ps) on `clk`, with its registers on a
 200 MHz `cfg_clk`, and holds eight 256 x 128 SRAMs.
 
-![Placed layout, run place-2](runs/place-2.png)
+![Routed layout, run route-1](runs/route-1.png)
 
-The design is **not signed off**. The RTL, the testbench and the flow through
-placement exist at full size. Clock trees, routing, GDS and the full sign-off
-run have not been run yet.
+The design is **not signed off**. The whole flow has run once to GDS (run
+route-1) and the sign-off command has judged it in full, in both modes. That
+pass is dirty on purpose: the router stopped after three passes with faults
+left, setup misses at SS, and the clock tree misses its own budgets. Every
+failing item stands in signoff/pending with its figure and cause. The RTL is
+frozen (see below).
 
 ## Targets and results
 
-| item | target | measured | run | commit |
-|---|---|---|---|---|
-| clock period on clk | 888.8 ps | placed WNS -10.5 ps, TNS -10.5 ps at SS, ideal clocks (1 endpoint) | place-2 | 902a871 |
-| placed timing for the trial netlist | within 5% of the period (-44 ps) | -10.5 ps | place-2 | 902a871 |
-| tone slots (cycles a tone x lanes) | at most 33 | 11 x 3 = 33 | bench, workload run | 902a871 |
-| sustained symbol interval | at most 15,300 cycles | 11,264 | bench, workload run | 902a871 |
-| placed cells | about 50,000 | 73,462 with 5,907 taps and 8 macros (65,583 standard cells at synthesis) | place-2, lanes | 902a871 |
-| utilization | 56% at the routed stage | 53.3% at placement | place-2 | 902a871 |
-| core outline | aspect at most 2:1 | 182.1 x 227.6 um, 1.25 | place-2 | 902a871 |
-| scan chains | 16, balanced within one flop | 16 chains of 845 to 846 flops | place-2 | 902a871 |
-| bench | every run passes | 12 of 12 | `signoff run --only bench` | 902a871 |
-| early sign-off on the placed database | PASS of lock, placement, constrained, exceptions, sdc | 5 passed (SIGNOFF PARTIAL) | place-2 | 902a871 |
+Figures of the routed design come from run route-1 (flow at commit 1853b5b,
+RTL at commit fd782ce) and its sign-off run signoff-1; the throughput figures
+come from the bench on the same RTL.
+
+| item | target | measured | run |
+|---|---|---|---|
+| setup on clk at SS | 888.8 ps, slack at least 0 | -11.6 ps, 3 of 28,387 endpoints | signoff-1 |
+| hold, functional mode, FF | slack at least 0 | -4.7 ps, 7 endpoints | signoff-1 |
+| hold, shift mode | slack at least 0 | -135.9 ps at SS, 17 to 24 endpoints a corner | signoff-1 |
+| tone slots (cycles a tone x lanes) | at most 33 | 11 x 3 = 33 | bench, workload run |
+| sustained symbol interval | at most 15,300 cycles | 11,264 | bench, workload run |
+| placed cells | about 50,000 | 79,887 with 5,901 taps and 8 macros, fillers aside (65,269 standard cells at synthesis) | route-1 |
+| utilization (cells, taps and macros over the core, no fill) | 56% | 55.97% | route-1, own check |
+| SLVT share | at most 35% of cells | 12.2% | route-1, own check |
+| core outline | aspect at most 2:1 | 181.9 x 227.3 um core in a 186.2 x 231.7 um die, 1.25 | route-1 |
+| clk insertion delay at SS | at most 300 ps | 258.6 ps | route-1, own check |
+| clk skew between flops at SS | at most 40 ps | 67.2 ps | route-1, own check |
+| SRAM clock ahead of its pin registers at FF | at least 22 ps | -13.1 ps | route-1, own check |
+| static IR drop | at most 3% | VDD passed, VSS 4.0% | signoff-1 |
+| scan | 16 chains within one flop, shift through every chain | 16 chains of 846 to 847 flops, pattern through all 16 on the final netlist | route-1, own check |
+| detailed route | no fault | 161 faults after pass 3; 14 shorts in the GDS | route-1, signoff-1 |
+| coverage | 90% of lines and branches | 99.3% of lines, 98.5% of branches | signoff-1 |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | signoff-1 |
 
 Run records, report excerpts and pictures are in [runs/](runs/README.rst).
+
+## Sign-off
+
+`signoff run signoff/eddy_dfs.toml` has judged the routed design in full, in
+both modes (func and shift), at the one level (run signoff-1). The block is
+flat, so flat timing across a hierarchy has no second level to join, and no
+script of ours does it. Its verdict was SIGNOFF FAIL, with 20 checks passed and 8 failed, before the pending rows were written.
+
+| check | result |
+|---|---|
+| lock, design, bench, coverage, mutants | passed |
+| gatesim (synthesized and final netlist, 24 runs) | passed |
+| size, equiv, structure, crossings | passed |
+| rtl | failed: 2,647 of 13,487 registers' next states differ (pending) |
+| placement, macros, grid, power (70.3 mW at TT) | passed |
+| routing | failed: 122 router markers, 25 shorts (pending) |
+| antenna | not applicable: the kit has no antenna rules |
+| ir | failed on VSS, 4.0% against 3% (pending) |
+| drc | failed: 5 markers in 3 rules (pending) |
+| lvs | failed: 14 shorts (pending) |
+| corners, parasitics, constrained, exceptions, sdc | passed |
+| slack | failed: setup -11.6 ps at SS, hold -4.7 ps at FF, shift-mode hold -135.9 ps (pending) |
+| clocks | failed on clock slew at TT, 109 ps against 60 (pending); port-register skew passed |
+| electrical | failed: 65 SI pins over the slew limit (pending) |
+| goals | passed (tone slots 33) |
+| frozen, rebuilt, levels, faults, record | not applicable (record wrote runs/signoff.csv) |
+
+Every failing item has a row in signoff/pending with its figure and cause.
+The project's own checks (`make own-checks`, in flow/own_checks.mk) cover what
+the command does not: a scan shift simulation through all 16 chains and a
+four-state reset simulation in Icarus on the final netlist, and utilization,
+SLVT share, clock insertion and skew, the shift offset between the trees and
+the SRAM clock lead on the final database. Each is seen to fail on a bad input
+(`make test-own-checks`, inputs in tests/cases/). Their two misses (clk skew
+and SRAM lead) are in signoff/pending under their figures' names.
+
+`make signoff` rebuilds everything from a clean checkout, runs the command and
+the own checks with their failing inputs, and fails unless the verdict is PASS
+or OPEN and every own miss is pending. It has not yet been run as one command
+from a clean checkout: run route-1 ran its stages one after the other in one
+build folder (route-1.rst gives each stage's time and memory, about 2 hours in
+all, with the detailed route at 80 minutes and 38 GB on twelve threads), and
+signoff-1 and the own checks were run by hand on its results.
+
+## RTL freeze
+
+The RTL is frozen at commit fd782ce (rtl/ and design.json as there). The
+routed design measures 23,142 um2 of cells, taps and macros (11,236 um2 of it
+the eight SRAMs), which at 56% utilization gives a core of 41,330 um2. The
+outline is therefore the one that route-1 was laid out in: a core of 181.9 x
+227.3 um (41,347 um2, aspect 1.25) inside a die of 186.2 x 231.7 um. A later
+change to the RTL needs a reason from a report, a review or a failing test,
+and names it in its commit.
 
 ## Closed and open
 
 Closed:
 - Specification, interface specification and design review table (doc/).
 - Bit-exact reference model and generated test vectors (model/, tests/cases/).
-- RTL of every unit at full size, LANES = 3 (rtl/).
+- RTL of every unit at full size, LANES = 3 (rtl/), frozen at commit fd782ce.
 - Self-checking top-level testbench (12 runs) and a four-state reset simulation (tb/).
 - Constraints for the functional and shift modes (constraints/).
-- Flow through placement with scan stitching, and a floorplan and scan check (flow/, scripts/).
+- Flow to GDS (flow/): synthesis, floorplan, power grid, scan, placement with
+  scan stitching, clock trees with the chains reordered by clock leaf, global
+  and detailed routing, fill, DEF, netlist and GDS.
+- The first full pass (route-1) and the sign-off command's full run on it
+  (signoff-1), with every failing item in signoff/pending.
+- Own checks: floorplan and scan targets on the placed database (in CI), scan
+  shift and reset simulations on the final netlist, layout figures.
+- Coverage in CI (99.3% of lines, 98.5% of branches).
 - The second review's five cases (design review table, rows S1 to S5).
 
 Open:
-- One setup endpoint (fft_ready) at -10.5 ps after placement. The symbol_control
-  cone from the registered estimate word is the next RTL timing change.
-- The cell count is about 30% above the block's size of 50,000 placed cells at
-  the smallest lane count (runs/lanes.rst).
-- Mutation survivors in the CI run at commit 902a871 (signoff mutants item
-  passed at 26 of 30 caught, 18 of 20 control mutants): an extra SRAM read in
-  channel_store (power only), an inverted bit of the decoded-symbol count in
-  symbol_control, the phase-entry start mark forced in symbol_control, the
-  phase-present compare inverted in symbol_control, a timer reset bit in
-  symbol_control and an early load in handshake_sync. They still need better
-  tests or a written proof that they are equivalent.
-- SRAM data-pin hold at FF (-12.8 ps with ideal clocks in place-1), to be fixed
-  by the macro clock offset in the clock-tree stage.
-- Clock trees, routing, fill, GDS, the full sign-off run in both modes,
-  coverage and RTL freeze.
+- Every row of signoff/pending: setup at SS (-11.6 ps in the multiplier's low
+  partial products), hold at FF and in shift mode, SI slew, clock slew at TT,
+  the router's faults (161 markers, 14 shorts, 5 DRC markers), VSS drop, clock
+  skew and the SRAM clock lead.
+- The rtl check: 2,647 of 13,487 registers' next states differ from the RTL,
+  with 203 RTL registers that have no partner in the netlist. equiv (final
+  against synthesized netlist) and gatesim pass. Not yet diagnosed.
+- The cell count is about 60% above the block's size of 50,000 placed cells
+  (65,269 standard cells at synthesis, 79,887 placed with taps).
+- Mutation survivors at 28 of 30 and 18 of 20 caught (the items pass): an extra
+  SRAM read in channel_store (power only), the phase-entry start mark forced in
+  symbol_control, a timer reset bit in symbol_control and an early load in
+  handshake_sync. The bench cannot tell them apart at the ports within the
+  specification; none has a written proof of equivalence yet.
+- The router stops after its pass 3 to bound the run; closure needs it to run
+  to zero faults.
+- `make signoff` as one command from a clean checkout, with its wall time and
+  peak memory.
 
 ## Layout of the repository
 
@@ -87,15 +164,19 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the model tests, checks the vectors against the model, runs
-`signoff run signoff/eddy_dfs.toml --only lock,design,bench,mutants`, builds the
-design through placement (`make flow-ci`, six threads) with the floorplan check
-and its two failing inputs, and runs `signoff run --early` on the placed
-database. A clean checkout at commit 902a871 took 24.5 minutes (10.4 for
-the model and sign-off steps, 14.1 for the flow and the early run) and
-reproduced the placed WNS of run place-2.
+`signoff run signoff/eddy_dfs.toml --only lock,design,bench,coverage,mutants`,
+builds the design through placement (`make flow-ci`, eight threads) with the
+floorplan check and its two failing inputs, and runs `signoff run --early` on
+the placed database. A clean checkout at commit e9a6a8f with an empty HOME
+took 8.0 minutes.
 
 Single stages: `make synth`, `make floorplan`, `make pdn`, `make scan`,
-`make place`, each into `build/eddy_dfs` (`BUILD_DIR` and `NUM_THREADS` can be
-set). A stage reruns when the content of its inputs changes.
+`make place`, `make cts`, `make route` and `make final`, each into
+`build/eddy_dfs` (`BUILD_DIR`, `NUM_THREADS` and `ROUTE_THREADS` can be set).
+A stage reruns when the content of its inputs or its thread count changes.
+`make own-checks` and `make test-own-checks` run the own checks on the final
+database, and `make signoff` does everything.
 
-The figures above come from commit 902a871.
+The figures above come from the flow at commit 1853b5b and the RTL at commit
+fd782ce, in runs route-1 and signoff-1; commit e9a6a8f changed only a comment
+in flow/route.tcl.
