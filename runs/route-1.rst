@@ -161,7 +161,14 @@ Own checks on the final database and netlist (``make own-checks``)::
     PASS scan_shift 0 0
 
 The scan simulation shifted through all 16 chains (846 to 847 flops) in
-242 s, and the reset simulation ran in 11 s.
+242 s, and the reset simulation ran in 11 s. ``make test-own-checks`` then
+ran each check on its bad input against this database and saw every one fail
+as it should (343 s, 2.3 GB).
+
+With signoff/pending written, ``signoff run signoff/eddy_dfs.toml --only
+rtl,routing,ir,drc,lvs,slack,clocks,electrical`` gave all eight checks OPEN::
+
+    SIGNOFF PARTIAL eddy_dfs (not signed off): 0 passed; open: rtl, routing, ir, drc, lvs, slack, clocks, electrical
 
 What is open
 ------------

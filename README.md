@@ -50,7 +50,7 @@ Run records, report excerpts and pictures are in [runs/](runs/README.rst).
 `signoff run signoff/eddy_dfs.toml` has judged the routed design in full, in
 both modes (func and shift), at the one level (run signoff-1). The block is
 flat, so flat timing across a hierarchy has no second level to join, and no
-script of ours does it. Its verdict was SIGNOFF FAIL, with 20 checks passed and 8 failed, before the pending rows were written.
+script of ours does it. Its verdict was SIGNOFF FAIL, with 20 checks passed and 8 failed, before the pending rows were written. With the rows in signoff/pending, a run of the eight failing checks alone (`--only rtl,routing,ir,drc,lvs,slack,clocks,electrical`) gave each of them OPEN, so the full verdict on this layout is SIGNOFF OPEN, not PASS.
 
 | check | result |
 |---|---|
@@ -77,15 +77,16 @@ the command does not: a scan shift simulation through all 16 chains and a
 four-state reset simulation in Icarus on the final netlist, and utilization,
 SLVT share, clock insertion and skew, the shift offset between the trees and
 the SRAM clock lead on the final database. Each is seen to fail on a bad input
-(`make test-own-checks`, inputs in tests/cases/). Their two misses (clk skew
+(`make test-own-checks`, inputs in tests/cases/, which passed on route-1's
+final database in 343 s). Their two misses (clk skew
 and SRAM lead) are in signoff/pending under their figures' names.
 
 `make signoff` rebuilds everything from a clean checkout, runs the command and
 the own checks with their failing inputs, and fails unless the verdict is PASS
 or OPEN and every own miss is pending. It has not yet been run as one command
 from a clean checkout: run route-1 ran its stages one after the other in one
-build folder (route-1.rst gives each stage's time and memory, about 2 hours in
-all, with the detailed route at 80 minutes and 38 GB on twelve threads), and
+build folder (route-1.rst gives each stage's time and memory, about 90 minutes in
+all, with the route stage at 80 minutes and 38 GB on twelve threads), and
 signoff-1 and the own checks were run by hand on its results.
 
 ## RTL freeze
