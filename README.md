@@ -168,8 +168,8 @@ It runs the model tests, checks the vectors against the model, runs
 `signoff run signoff/eddy_dfs.toml --only lock,design,bench,coverage,mutants`,
 builds the design through placement (`make flow-ci`, eight threads) with the
 floorplan check and its two failing inputs, and runs `signoff run --early` on
-the placed database. A clean checkout at commit e9a6a8f with an empty HOME
-took 8.0 minutes.
+the placed database. A clean checkout at commit 878ad1f with an empty HOME
+took 8.1 minutes.
 
 Single stages: `make synth`, `make floorplan`, `make pdn`, `make scan`,
 `make place`, `make cts`, `make route` and `make final`, each into
