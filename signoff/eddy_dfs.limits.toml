@@ -101,3 +101,9 @@ max = 33
 [[goal]]
 figure = "bench_symbol_cycles"
 max = 15300
+
+# Outline fixed at RTL freeze: core 181.872 x 227.34 um inside a die of
+# 186.192 x 231.66 um (56% utilization of the frozen design, aspect 1.25)
+[[goal]]
+figure = "die_area_um2"
+max = 43134
