@@ -1,12 +1,12 @@
-# Bump sites for the static drop analysis: one VDD and one VSS bump every
-# 50 um in each direction, VSS offset by half a pitch, each on the nearest
-# M9 strap of its net. Prints the [power] sources lines of the sign-off
-# configuration.
+# Bump sites for the static drop analysis, one per 50 um for each rail. Both
+# rails get the same array, centred on the die, and the VSS array is shifted
+# by half a pitch in x only, so each rail has as many bumps and reaches near
+# every edge. Each bump lands on the nearest M9 strap of its net. Prints the
+# [power] sources lines of the sign-off configuration.
 set bump_pitch 50.0
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
 
 proc straps {net_name} {
   set found {}
@@ -20,11 +20,23 @@ proc straps {net_name} {
   return $found
 }
 
+set die [$block getDieArea]
+set die_x0 [expr {[$die xMin] / double($dbu)}]
+set die_y0 [expr {[$die yMin] / double($dbu)}]
+set die_width [expr {[$die dx] / double($dbu)}]
+set die_height [expr {[$die dy] / double($dbu)}]
+set columns [expr {int(($die_width - $bump_pitch / 2) / $bump_pitch) + 1}]
+set rows [expr {int($die_height / $bump_pitch) + 1}]
+set x_start [expr {$die_x0 + ($die_width - ($columns - 0.5) * $bump_pitch) / 2}]
+set y_start [expr {$die_y0 + ($die_height - ($rows - 1) * $bump_pitch) / 2}]
+
 foreach {net shift} {VDD 0.0 VSS 0.5} {
   set points {}
   set strap_list [straps $net]
-  for {set y [expr {[$core yMin] / double($dbu) + $bump_pitch * (0.5 + $shift)}]} {$y < [$core yMax] / double($dbu)} {set y [expr {$y + $bump_pitch}]} {
-    for {set x [expr {[$core xMin] / double($dbu) + $bump_pitch * (0.5 + $shift)}]} {$x < [$core xMax] / double($dbu)} {set x [expr {$x + $bump_pitch}]} {
+  for {set row 0} {$row < $rows} {incr row} {
+    set y [expr {$y_start + $row * $bump_pitch}]
+    for {set column 0} {$column < $columns} {incr column} {
+      set x [expr {$x_start + ($column + $shift) * $bump_pitch}]
       set best {}
       set best_distance 1e9
       foreach strap $strap_list {

@@ -23,12 +23,13 @@ sdc = ["constraints/shift.sdc"]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
-# Static drop is judged at the SoC's bumps, one VDD and one VSS bump every
-# 50 um on the M9 straps. The points are printed by scripts/bump_sources.tcl
-# from the power grid stage's database.
+# Static drop is judged at the SoC's bumps: for each rail one bump every
+# 50 um, the same 4 x 5 array over the die, with the VSS array shifted by
+# half a pitch in x. The points are printed by scripts/bump_sources.tcl from
+# the power grid stage's database.
 [power]
-sources.VDD = [["M9", 30.160, 27.160], ["M9", 78.160, 27.160], ["M9", 126.160, 27.160], ["M9", 174.160, 27.160], ["M9", 30.160, 77.160], ["M9", 78.160, 77.160], ["M9", 126.160, 77.160], ["M9", 174.160, 77.160], ["M9", 30.160, 127.160], ["M9", 78.160, 127.160], ["M9", 126.160, 127.160], ["M9", 174.160, 127.160], ["M9", 30.160, 177.160], ["M9", 78.160, 177.160], ["M9", 126.160, 177.160], ["M9", 174.160, 177.160], ["M9", 30.160, 227.160], ["M9", 78.160, 227.160], ["M9", 126.160, 227.160], ["M9", 174.160, 227.160]]
-sources.VSS = [["M9", 52.160, 52.160], ["M9", 100.160, 52.160], ["M9", 148.160, 52.160], ["M9", 52.160, 102.160], ["M9", 100.160, 102.160], ["M9", 148.160, 102.160], ["M9", 52.160, 152.160], ["M9", 100.160, 152.160], ["M9", 148.160, 152.160], ["M9", 52.160, 202.160], ["M9", 100.160, 202.160], ["M9", 148.160, 202.160]]
+sources.VDD = [["M9", 6.160, 15.830], ["M9", 54.160, 15.830], ["M9", 102.160, 15.830], ["M9", 150.160, 15.830], ["M9", 6.160, 65.830], ["M9", 54.160, 65.830], ["M9", 102.160, 65.830], ["M9", 150.160, 65.830], ["M9", 6.160, 115.830], ["M9", 54.160, 115.830], ["M9", 102.160, 115.830], ["M9", 150.160, 115.830], ["M9", 6.160, 165.830], ["M9", 54.160, 165.830], ["M9", 102.160, 165.830], ["M9", 150.160, 165.830], ["M9", 6.160, 215.830], ["M9", 54.160, 215.830], ["M9", 102.160, 215.830], ["M9", 150.160, 215.830]]
+sources.VSS = [["M9", 28.160, 15.830], ["M9", 76.160, 15.830], ["M9", 136.160, 15.830], ["M9", 172.160, 15.830], ["M9", 28.160, 65.830], ["M9", 76.160, 65.830], ["M9", 136.160, 65.830], ["M9", 172.160, 65.830], ["M9", 28.160, 115.830], ["M9", 76.160, 115.830], ["M9", 136.160, 115.830], ["M9", 172.160, 115.830], ["M9", 28.160, 165.830], ["M9", 76.160, 165.830], ["M9", 136.160, 165.830], ["M9", 172.160, 165.830], ["M9", 28.160, 215.830], ["M9", 76.160, 215.830], ["M9", 136.160, 215.830], ["M9", 172.160, 215.830]]
 
 [[allow]]
 what = "latch"
