@@ -24,9 +24,16 @@ setattr -set keep 1 t:ICGx*_ASAP7*
 # one register of the RTL by name in the register-by-register proof against
 # the RTL. With merging and recoding, 2,647 of 13,487 registers could not be
 # paired or proved (run signoff-1); on the synthesized netlist alone, keeping
-# the registers as written left 264 (run rtl-probe-3 in runs/).
+# the registers as written left 264 (run rtl-probe-3 in runs/), and none once
+# memories were mapped first (run rtl-probe-6).
 yosys proc
 yosys flatten
+# Memories become flops before the keep, since read_slang hands unpacked
+# arrays over as memories and the keep would miss their words. Unkept,
+# tone_buffer.return_bank[0] merged into read_bank, and channel_store's
+# return_bank words were widened into one and renamed (run rtl-probe-4).
+yosys memory_collect
+yosys memory_map
 yosys setattr -set keep 1 {t:$dff} {t:$sdff} {t:$dffe} {t:$sdffe} {t:$sdffce} {t:$adff}
 
 # Generic synthesis
