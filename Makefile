@@ -27,7 +27,7 @@ export QT_QPA_PLATFORM := offscreen
 OPENROAD := openroad -no_init -exit -threads $(NUM_THREADS)
 TIMED = /usr/bin/time -f "$(1): %e s elapsed, %M kB peak" -a -o $(REPORTS_DIR)/runtime.txt
 
-.PHONY: synth floorplan pdn scan place cts shift-hold route eco final signoff signoff-steps flow-ci check-floorplan test-check-floorplan ci clean FORCE
+.PHONY: synth floorplan pdn scan place cts shift-hold route eco final signoff signoff-steps flow-ci check-floorplan test-check-floorplan ci handoff clean FORCE
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -152,6 +152,7 @@ ci:
 # name. Wall time and the largest process's peak memory go to
 # signoff_time.txt.
 -include flow/own_checks.mk
+-include flow/handoff.mk
 
 signoff:
 	@mkdir -p $(REPORTS_DIR)

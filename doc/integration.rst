@@ -9,54 +9,171 @@ instances are independent. Each has its own streams, resets and register port, a
 both can run on the same clk and cfg_clk. Both are built with the same LANES, which
 software can read in the LANES register.
 
+The block is not signed off. The views are built from the best routed database,
+which is run route-1 for the views now in handoff/, and every item that it still
+misses is listed under Open items at the end.
+
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the final database into
-build/eddy_dfs/handoff/. The target is not in the Makefile yet, so no view has been
-built so far.
+``make handoff`` builds the views from the final database (``make final`` makes
+it) into build/eddy_dfs/handoff/, checks them, and writes MANIFEST.sha256 with the
+sha256 of every view and of the database, parasitics and GDS that they came from.
+``make handoff-update`` copies the text views and the manifest into the
+repository's handoff/ folder. The GDS, the netlists and the SPEF stay out of git
+and are known by their sha256 in the manifest.
 
-==========  ==================================================================
-view        contents
-==========  ==================================================================
-GDS         the routed layout of the block, with the eight SRAM macros
-LEF         abstract: outline, signal pins, supply pins on M9, obstructions
-Liberty     timing model at SS and at FF for the SoC's timing
-netlist     the final Verilog netlist, with the scan chains stitched
-SPEF        parasitics extracted from the routed block
-SDC         the block's constraints for the func and shift modes
-==========  ==================================================================
+======================  ==========================================  ======================
+file                    contents                                    written by
+======================  ==========================================  ======================
+eddy_dfs.gds            the final layout with its fillers           flow/gds.py
+eddy_dfs.lef            abstract: outline, signal pins, supply      flow/handoff_views.tcl
+                        pins on M8 and M9, obstructions on M1 to
+                        M7 as routed
+eddy_dfs.v              final netlist without taps and fillers,     flow/handoff_views.tcl
+                        scan chains stitched
+eddy_dfs_physical.v     final netlist with taps, fillers and        flow/handoff_views.tcl
+                        supply connections
+eddy_dfs.spef           parasitics of the final extraction          flow/final.tcl
+eddy_dfs_ss.lib,        timing models at SS, FF and TT, one         flow/handoff_model.tcl
+eddy_dfs_ff.lib,        session a corner
+eddy_dfs_tt.lib
+eddy_dfs_func.sdc,      the block's constraints in each mode, in    flow/handoff_sdc.tcl
+eddy_dfs_shift.sdc      plain SDC
+doc/, model/            specification, interface specification,    git archive of HEAD
+                        these notes and the reference model
+======================  ==========================================  ======================
 
-The SRAM has only a typical timing view, which the block uses at every corner with
-a 10% derate. Every timing figure in the Liberty model therefore rests on an
-estimate. The design specification and the reference model
-(model/eddy_dfs_model.py) go with the views.
+Two checks run on every hand-off, with their reports in
+build/eddy_dfs/reports/handoff/. The abstract is read with the kit's technology
+LEF into an empty design, compared with the netlist's ports, the frozen outline and
+the pin sides, and two instances are placed side by side, where the detailed
+router's pin access must reach every pin of both. Each timing model is read into a
+wrapper in OpenSTA, and its setup and hold margin at every input and its
+clock-to-output delay at every output are compared with the routed block's own
+timing at the same corner with the same parasitics, within 0.5 ps. The abstract
+check is seen to fail on a LEF without rpt_valid and on one with a wider outline,
+and the model check on a fast model written with the slow corner loaded as well
+(tests/cases/).
 
-Placement and ports
+Outline and pins
+----------------
+
+The die is 186.192 x 231.66 um, and the core inside it is 181.872 x 227.34 um,
+2.16 um in from each edge. Both instances are placed R0. The abstract has no
+SYMMETRY statement, and a mirrored instance would move the interfaces to the other
+edge. Each pin is a 24 x 84 nm shape on the die edge, on M4 on the west and east
+edges and on M5 on the north and south edges, with 96 nm between neighbouring pins.
+The spans below are measured from the die's lower left corner.
+
+==================================  =====  =====  =================
+pins                                edge   layer  span (um)
+==================================  =====  =====  =================
+fft_valid, fft_ready, fft_sop,      west   M4     y 109.40 to 115.74
+fft_data[63:0]
+est_valid, est_ready, est_sop,      west   M4     y 131.96 to 144.44
+est_data[127:0]
+rpt_valid, rpt_ready, rpt_sop,      east   M4     y 66.20 to 72.54
+rpt_data[63:0]
+cpe_valid, cpe_ready, cpe_sop,      east   M4     y 110.65 to 113.92
+cpe_data[31:0]
+dec_valid, dec_ready, dec_sop,      east   M4     y 153.76 to 157.02
+dec_data[31:0]
+reg_req, reg_ack, reg_we,           north  M5     x 100.09 to 107.20
+reg_addr[7:0], reg_wdata[31:0],
+reg_rdata[31:0]
+clk, cfg_clk, rst_n, cfg_rst_n      south  M5     x 94.04 to 94.33
+scan_en, scan_in[15:0],             south  M5     x 139.07 to 142.14
+scan_out[15:0]
+==================================  =====  =====  =================
+
+The block uses every metal layer of the kit. Its signals are routed on M1 to M7,
+and M8 and M9 carry its supply mesh, 1.6 um straps with VDD and VSS side by side,
+a pair every 12 um, horizontal on M8 and vertical on M9. There is no routing layer
+above M9, so the SoC must take its signals and its own grid around the block, never
+across it, and must leave a channel along each edge for the pins. The abstract shows
+M1 to M7 as routed, so a router will find gaps in them. The block was extracted and
+timed with nothing in those gaps, so the SoC should cover the whole outline with a
+routing blockage on M1 to M9 and reach the pins from outside.
+
+Timing at the ports
 -------------------
 
-The FFT and estimate inputs are on the west edge, the decoded-tone and phase inputs
-and the report on the east, the register port on the north, and the clocks, resets
-and scan ports on the south. The sides and the budget of each interface are listed
-in the design specification, section Pins. A budget is the time that the SoC may
-use outside the block, counted from the mean clock arrival at the block's port
-registers. The block was timed with every input driven by a BUFx4_ASAP7_75t_R and
-every output loaded with 10 fF. The block uses M8 and M9 for its own supply mesh,
-so no SoC signal can be routed across it.
+Every input is registered next to its pin and every output comes from a register.
+A budget is the delay that the SoC may use outside the block, in both directions,
+counted from the mean clock arrival at the block's registers.
 
-The outline is about 165 x 205 um of core as an estimate, and it is fixed at RTL
-freeze.
+======================  ==================================  =========  ==========
+interface               ports                               clock      budget
+======================  ==================================  =========  ==========
+received tones (FFT)    fft_*                               clk        360 ps
+estimates               est_*                               clk        400 ps
+decoded tones           dec_*                               clk        480 ps
+common phase            cpe_*                               clk        480 ps
+report                  rpt_*                               clk        445 ps
+register port           reg_*                               cfg_clk    2.0 ns
+scan, shift mode        scan_*, and every port in shift     both       2.0 ns
+======================  ==================================  =========  ==========
 
-Clocks and resets
------------------
+The budgets assume that the SoC's registers at the other end of each port are
+clocked at that mean arrival. On the hand-off database (run route-1, extracted) the
+mean arrival after the clock pin is:
+
+==========  =========  ==========  ==========
+clock       mode       SS          FF
+==========  =========  ==========  ==========
+clk         func       339.0 ps    208.1 ps
+clk         shift      332.7 ps    202.3 ps
+cfg_clk     both       167.6 ps    110.5 ps
+==========  =========  ==========  ==========
+
+The SoC's clock tree must therefore reach the block's clk and cfg_clk pins that
+much earlier than the registers that it connects to them. The figures are written
+into the header of each hand-off SDC, which names one register near the mean as
+the reference pin of every port delay, as the block's own constraints do. That SDC
+is for timing the block's netlist. In a flat run of the SoC every pin name in it
+takes the instance path as a prefix, and its driving cell (BUFx4_ASAP7_75t_R), its
+10 fF loads and its port delays give way to the SoC's real neighbours.
+
+The timing models carry the block's clock latency in their arcs, so an SoC run
+with them needs no insertion delay of its own for the block. They were written
+from constraints/soc_model.sdc: with propagated clocks, without a driving cell,
+because write_timing_model would add the clock port's driver to every arc, and
+without derates, so the SoC must apply its own 5% early and late derate to them. The
+models hold the shift-mode arcs beside the functional ones, since scan_en is left
+free. The arcs at rst_n and cfg_rst_n are not requirements. Both resets are
+asynchronous and reach only their synchronizers, so the SoC bounds each with a
+maximum delay of one compute period (888.8 ps) from its driver and checks no hold,
+as the block's constraints do. No port arc passes through an SRAM, so the
+SRAM's typical-only view does not enter the models.
+
+Clocks, resets and configuration
+--------------------------------
 
 clk runs at 1.125 GHz (888.8 ps) and cfg_clk at 200 MHz (5 ns). They need no phase
-relation, because the only crossings are inside the block. rst_n resets the compute
-domain and cfg_rst_n the configuration domain. Both are active low, may be asserted
-asynchronously and alone, and are synchronized inside the block. Each clock must
-keep running while its reset is asserted, because every flop behind the
-synchronizer is reset synchronously. What each reset does at the ports is given in
-the interface specification, sections Clocks and resets and Resets alone.
+relation, because the only crossings are inside the block. Each reset is asserted
+asynchronously and released through a synchronizer in its own domain, and every flop
+behind the synchronizer is reset synchronously, so each clock must run while its
+reset is low. What each reset does at the ports, and when a domain is in reset, is
+given in the interface specification, sections Clocks and resets and Resets alone.
+scan_en must be held at 0 in functional operation.
+
+The usual start of an instance is:
+
+1. Start clk and cfg_clk, and hold rst_n and cfg_rst_n low, with scan_en at 0.
+2. Release cfg_rst_n and rst_n, in either order.
+3. Write CONFIG (lane shift and bin shift) through the register port, and read
+   LANES. A CONFIG write applies from the first symbol whose first tone is issued
+   at least 40 cycles of cfg_clk after the write, so it can be changed between
+   packets without stopping the streams.
+4. Send a packet's 1024 estimate words, the first marked by est_sop, then its data
+   symbols on the FFT, decoded-tone and phase streams, each with its own start
+   mark.
+
+A reset of one domain alone needs no reset of the other. The configuration
+survives a compute reset, after which every stream waits for the next est_sop.
+After a configuration reset the compute side takes the default configuration at
+its next symbol start.
 
 The input streams
 -----------------
@@ -89,42 +206,70 @@ one that has started behind it. The equalizer may therefore wait about 22,600
 cycles (20 us) at the block's own rate, and up to 2 x 16,424 cycles (29.2 us) if
 both time out.
 
-Registers
----------
-
-The register port is a request/acknowledge port on cfg_clk with an 8-bit address
-and 32-bit data. Its protocol and the register map are given in the interface
-specification, section Registers. A CONFIG write applies from the next symbol whose
-first tone is issued at least 40 cycles of cfg_clk after the write, so software can
-change the shifts between packets without stopping the streams.
-
-Power
------
-
-We expect 40 to 60 mW per instance at the typical corner, 24 mW of it in the eight
-SRAMs. This is an estimate and will be replaced by the figure of the first routed
-run at the workload's activity.
-
-The block is fed on its M9 straps, and its grid assumes one VDD and one VSS bump
-every 50 um on M9. The block keeps its own static drop within 3% on each
-rail, from its M9 straps down to the cells. That 3% is the block's share only. The
-drop in the SoC's grid, bumps and package adds to it, so the SoC's budget for the
-path down to the block's M9 must leave room for it. If the SoC feeds the block in
-another way, for example from a coarser grid above it, the block's drop must be
-checked again with the real feed points.
-
 Scan
 ----
 
 The block has 16 scan chains on scan_in[15:0] and scan_out[15:0], with scan_en, all
-on the south edge. Each chain holds about 600 flops, balanced to within one flop.
-Shift runs at 100 MHz, with clk and cfg_clk both driven from the tester clock, so
-one load takes about 600 cycles (6 us). scan_en also enables every clock gate, and
-it must be held at 0 in functional operation. The chains are stitched after
-placement, so their order comes from the hand-off netlist.
+on the south edge. In run route-1 the chains hold 846 to 847 flops each, so one load
+takes 847 cycles (8.5 us at 100 MHz). The order of the flops comes from the hand-off
+netlist, since the flow stitches the chains after placement.
 
-Status
-------
+In shift mode scan_en is 1, and clk and cfg_clk are both driven at 100 MHz from one
+tester clock. The block's shift constraints time the two pins as one clock with the
+same edges, so the SoC must balance its tester-clock paths to clk and cfg_clk of each
+instance. The configuration domain's flops sit at the head of chain 0, and a lockup
+latch (DLLx1) separates them from the compute flops that follow, because the two
+clock trees have different insertion delays. scan_en also enables every clock gate,
+so every gated clock runs during shift. Each chain's output is gated with scan_en,
+so scan_out stays low in functional operation. scan_en reaches every scan flop and
+clock gate through a large buffer tree, and the SS model of route-1 asks for it up
+to 2.0 ns before the clk edge, well inside the 10 ns shift period.
 
-The block is not signed off, and its RTL is not frozen. The outline, the power and
-every timing figure above are estimates until the first full sign-off run.
+Power and bumps
+---------------
+
+At the typical corner, with the activity of the bench's workload run and each SRAM
+taken at 3 mW, one instance draws 70.3 mW (sign-off run signoff-1), so the two
+instances draw about 141 mW.
+
+The block is fed only from the SoC's bumps on its M9 straps, and the SoC must
+provide this bump map over each instance:
+
+- one VDD and one VSS bump every 50 um over the whole die,
+- each rail in the same array of 4 columns by 5 rows, 20 bumps a rail,
+- the VSS array offset from the VDD array by half a pitch (25 um) in x only,
+- each bump landing on the nearest M9 strap of its rail.
+
+Centred on the die, that puts the VDD bumps at x = 5.6, 55.6, 105.6 and 155.6 um,
+the VSS bumps at x = 30.6, 80.6, 130.6 and 180.6 um, and both rails at
+y = 15.8, 65.8, 115.8, 165.8 and 215.8 um, so each rail reaches within about 30 um
+of every edge. The sign-off configuration lists the points after each has moved
+onto its strap.
+
+With this map the static drop of route-1's layout at the workload's power is 2.31%
+on VDD and 2.35% on VSS, against 3% (run ir-bumps-1). That 3% is the block's share
+only, from its M9 straps down to the cells. The drop in the SoC's grid, bumps and
+package adds to it, so the SoC's budget down to the block's M9 must leave room for
+it. A coarser map or a different feed needs the block's drop judged again with the
+real feed points.
+
+Open items and estimates
+------------------------
+
+The hand-off carries every item that the block does not meet yet, as signoff/pending
+lists them with their figures (sign-off run signoff-1 on route-1):
+
+- Setup at SS misses by 11.6 ps, hold at FF by 4.7 ps, and hold in shift mode by
+  135.9 ps at SS, so the timing models describe a block that does not close.
+- The router left 161 faults after its third pass, and the GDS has 14 shorts and 5
+  DRC markers. It cannot go to tape-out as it is.
+- Clock skew between flops is 67.2 ps against a budget of 40 ps, the SRAM clock
+  lead at FF is -13.1 ps against at least 22 ps, clock slew at TT is 109 ps against
+  60 ps, and 65 scan-input pins miss the slew limit at SS.
+- The proof that the final netlist matches the RTL is open (2,647 of 13,487
+  registers' next states differ in signoff-1). The netlist passes the bench in gate-level
+  simulation.
+- The kit's SRAM has only a typical timing view, used at every corner with a 10%
+  derate, so every internal timing figure that passes through an SRAM is an
+  estimate. It also has no layout, so its eight cells in the GDS are empty.
+- The power figure rests on the assumed 3 mW for each SRAM.
