@@ -8,19 +8,22 @@ them showed with a failing case. The fixes are in the design specification and t
 interface specification.
 
 Rows R1 to R8 are the serious findings of the plan's review, R9 to R17 its lesser
-ones, and S1 to S5 the cases of the second review. The last column names the bench
-run (by its plusargs), assertion or flow run that covers the case. It does not
-record a result, which is kept in runs/ and in the sign-off report.
+ones, and S1 to S5 the cases of the second review. The last two columns name the
+bench run (by its plusargs), assertion or flow run that covers the case, and its
+result. Bench results are from run mutants-1, in which all twelve runs passed on
+the frozen RTL, and layout results from the runs named, whose records are in
+runs/.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 38 8 33 16
+   :widths: 5 32 7 28 14 14
 
    * - row
      - failing case
      - severity
      - fix, or reason for none
      - covered by
+     - result
    * - R1
      - With every lane of a cycle on one chain, three lanes needed 12 cycles a tone
        (12,288 a symbol) against the required 11.
@@ -29,7 +32,9 @@ record a result, which is kept in runs/ and in the sign-off report.
        1. The lanes use at most five read ports, the multiplier two and the
        subtract one.
      - test=workload (cycles_per_tone and the throughput goal), and the RTL
-       assertion on read ports in tone_sequencer and operand_rf
+       assertions on read ports in tone_sequencer and operand_rf
+     - passed: 11 cycles a tone at 3 lanes, 11,264 a symbol, and no assertion
+       failed in the twelve runs
    * - R2
      - An FFT bursting one tone a cycle overran symbols that met the deadline. A
        decoder starting 5,000 cycles early still lost its symbol at tone 502.
@@ -37,6 +42,7 @@ record a result, which is kept in runs/ and in the sign-off report.
      - fft_ready falls when the next write would overwrite an unread word of a
        started symbol. The stall is stated for the FFT's output buffer.
      - test=deadline
+     - passed
    * - R3
      - A packet abandoned by the decoder shifted the pairing of every later symbol,
        which was then rebuilt from the next symbol's bits and reported cancelled.
@@ -45,6 +51,7 @@ record a result, which is kept in runs/ and in the sign-off report.
        packet's waiting symbols as not cancelled, and old words are dropped up to
        the next marks.
      - test=abandon
+     - passed
    * - R4
      - After a compute reset alone the tone counts were out of step with the
        senders (FFT tone 322 written as tone 0), and the classifier read a header
@@ -54,6 +61,7 @@ record a result, which is kept in runs/ and in the sign-off report.
        report in progress is cut, and each report starts with rpt_sop and carries
        packet and symbol numbers.
      - test=reset_compute
+     - passed
    * - R5
      - With a toggle crossing, the configuration after a reset of one domain
        depended on the number of writes. After two writes and a compute reset the
@@ -62,6 +70,7 @@ record a result, which is kept in runs/ and in the sign-off report.
      - A free-running four-phase handshake carries the whole word, restarts after
        either reset and is applied at a symbol start.
      - test=config_parity, test=reset_config
+     - passed
    * - R6
      - rpt_ready held low for three symbols either stalled the decoder, making
        later symbols late, or lost a report without trace.
@@ -69,6 +78,7 @@ record a result, which is kept in runs/ and in the sign-off report.
      - Processing never waits on the report path. A report that finds the queue
        full is dropped and counted in DROPPED, and the symbol numbers show the gap.
      - test=backpressure
+     - passed
    * - R7
      - Every SRAM input (1,104 pins) missed hold at FF by about 20 ps, since the
        flat 50 ps hold exceeds the pin register's 36 to 42 ps clock to output, and
@@ -78,6 +88,8 @@ record a result, which is kept in runs/ and in the sign-off report.
        remaining hold cells are counted in the size estimate and the channels.
      - runs cts-2 and route-1 (macro clock offset), hold at FF in sign-off run
        signoff-1
+     - failed, pending: SRAM clock lead -13.1 ps at FF against 22 ps (route-1),
+       hold at FF -4.7 ps on 7 endpoints (signoff-1)
    * - R8
      - The stage budget allowed 70 ps for the scan flop, which takes 96 to 114 ps
        in LVT and 124 to 154 ps in RVT, and its sum was wrong (762 ps, not 700).
@@ -85,59 +97,71 @@ record a result, which is kept in runs/ and in the sign-off report.
      - The budget is restated from SDFHx1 in LVT (about 680 ps of logic), with LVT
        flops on clk and stages of about 600 ps at synthesis.
      - placed timing at SS in runs place-1 and place-2 (runs/)
+     - passed in place-2: WNS -10.5 ps, 1.2% of the period
    * - R9
      - A decoder slower than one tone per T cycles ran the fixed schedule without
        its operands.
      - low
      - A tone is issued only when all its operands are staged.
      - test=stalls,seed=1
+     - passed
    * - R10
      - A single phase entry stalled the multiplier at every symbol boundary.
      - low
      - Entries for the current and the next symbol's phase.
      - test=workload (symbol_cycles)
+     - passed: 11,264 cycles a symbol
    * - R11
      - Flip-flops were undercounted (at least 9,100, not 8,600), and the chains
        with them.
      - low
      - About 9,500 flops and chains of about 600.
-     - not covered yet. The first synthesis count and the scan shift simulation
-       of all 16 chains will check it.
+     - synthesis count in sign-off run signoff-1, and the scan shift simulation
+       of all 16 chains on route-1's final netlist
+     - estimate missed: 13,487 registers at synthesis and chains of 846 to 847
+       flops. The shift through all 16 chains passed.
    * - R12
      - Accumulating four energies in one cycle needed eight squarers.
      - low
      - One complex value a cycle over the tone period, with one squarer pair.
      - test=workload, test=saturation
+     - passed
    * - R13
      - A synchronous reset does not reach flops behind a closed clock gate.
      - low
      - Every gate's enable includes its domain's reset.
      - test=reset_compute, test=reset_config, and the four-state reset
        simulation
+     - passed; the reset simulation on route-1's final netlist left no control
+       output unknown
    * - R14
      - One modulation field could not describe two users with different
        modulations.
      - low
      - A modulation field per stream, with one code meaning no stream.
      - test=modulations
+     - passed
    * - R15
      - The port registers on the west and east edges, about 165 um apart, must
        stay within the sign-off skew at both corners.
      - low
      - The clock tree serves them as one balanced group, with a 44 ps budget.
      - port-register skew in sign-off run signoff-1 (clocks check)
+     - passed in both modes
    * - R16
      - A register access whose handshake spans cfg_rst_n can be performed twice.
      - low
      - None in the design. The interface specification states the outcome (the
        access is performed again after the reset).
      - test=reset_config
+     - passed
    * - R17
      - A late symbol's phase can arrive after the symbol has been declared late.
      - low
      - None in the design. The interface specification states that it is
        accepted and dropped.
      - test=deadline
+     - passed
    * - S1
      - A started symbol could hold the FFT far longer than 9.1 us, and forever if
        the decoder stopped in mid-symbol, with est_ready low for good.
@@ -145,6 +169,7 @@ record a result, which is kept in runs/ and in the sign-off report.
      - A symbol is closed as timed out 16,384 cycles after it becomes the symbol
        in process. The FFT stall is bounded at 16,384 + 40 cycles (14.6 us).
      - test=timeout
+     - passed
    * - S2
      - After a compute reset the streams could resume on different packets. A
        reset during an estimate load (tone 500) let the rest of the packet run
@@ -153,6 +178,7 @@ record a result, which is kept in runs/ and in the sign-off report.
      - After a compute reset every input is dropped until an est_sop is accepted,
        and no symbol starts before its packet's estimates are loaded.
      - test=reset_compute
+     - passed
    * - S3
      - Lateness depended on an internal SRAM write, and an accepted FFT word could
        overwrite a started symbol.
@@ -161,6 +187,7 @@ record a result, which is kept in runs/ and in the sign-off report.
        transfers in or before n's start cycle), and fft_ready protects every
        started symbol.
      - test=deadline
+     - passed
    * - S4
      - A new lane shift took effect while the lanes still worked on the previous
        symbol's last tone.
@@ -168,6 +195,7 @@ record a result, which is kept in runs/ and in the sign-off report.
      - The configuration travels with the symbol, and the lanes change at their
        first product of the new symbol's tone 0.
      - test=registers (config case), test=config_parity
+     - passed
    * - S5
      - A late symbol's report could overtake the previous symbol's report, still
        waiting in the envelope unit.
@@ -175,3 +203,4 @@ record a result, which is kept in runs/ and in the sign-off report.
      - Reports leave in symbol order. A not-cancelled report waits behind an
        earlier one, in a queue of four.
      - test=deadline
+     - passed

@@ -139,3 +139,12 @@ pictures are reduced copies of the flow's place.png and final.png.
      - see record
      - 56%
      - `route-3.rst <route-3.rst>`_
+   * - mutants-1 (verif_mut)
+     - 5ee34dd, RTL as frozen at fd782ce
+     - bench, coverage and mutants on the RTL; formal checks of two survivors
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `mutants-1.rst <mutants-1.rst>`_
