@@ -586,6 +586,40 @@ set after the first synthesis count to the value whose placed cell count comes
 nearest 50,000. Four lanes add about 4,000 cells (55,500 in all), so three is
 expected to be nearer. Nothing is added to the design to reach a size.
 
+Synthesized size by unit
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first synthesis replaced the estimate. With three lanes the block's planned
+size is now about 65,000 synthesized and 80,000 placed cells, and it is neither
+padded nor cut to meet the first figure. The table splits the synthesis of run
+route-4 (66,284 standard cells and 13,679 flip-flops, the eight macros aside)
+over the units of the estimate. It is made by scripts/unit_sizes.py from the
+synthesized netlist.
+
+=================================================  =======  ===========  =========
+unit                                               planned  synthesized  registers
+=================================================  =======  ===========  =========
+operand register file                              16,000   11,657       1,792
+complex multiplier and subtract                    7,000    7,446        440
+lag lanes (3)                                      12,000   15,540       2,791
+envelope unit                                      6,000    9,413        2,763
+energy accumulators                                2,500    3,634        331
+SRAM control, pin registers and their hold cells   4,500    4,627        2,357
+mapper                                             1,000    2,518        261
+streams, symbol control, registers and crossings   2,500    11,449       2,944
+total                                              51,500   66,284       13,679
+=================================================  =======  ===========  =========
+
+A flip-flop is counted with the module that declares its register in the RTL.
+Logic cells lose their hierarchy when they are mapped, so each one is counted with
+the unit of the nearest flip-flop, clock gate, macro or output that it feeds. Logic
+that feeds several units at the same depth goes to the one it feeds most, so the
+split of shared logic is approximate, while the totals are exact. The groups
+furthest above their estimates hold state that the estimate left out. The envelope
+unit keeps a snapshot of all 32 lag sums (1,792 flip-flops), and the last group
+carries the stream ports, the decoded-tone and phase buffers, the per-symbol
+entries, the tone queue and the four-entry report queue.
+
 Status
 ------
 
