@@ -27,7 +27,7 @@ export QT_QPA_PLATFORM := offscreen
 OPENROAD := openroad -no_init -exit -threads $(NUM_THREADS)
 TIMED = /usr/bin/time -f "$(1): %e s elapsed, %M kB peak" -a -o $(REPORTS_DIR)/runtime.txt
 
-.PHONY: synth floorplan pdn scan place cts shift-hold route eco final signoff signoff-steps flow-ci check-floorplan test-check-floorplan ci handoff clean FORCE
+.PHONY: synth floorplan pdn scan place cts shift-hold route eco final signoff signoff-steps flow-ci check-floorplan test-check-floorplan ci handoff formal clean FORCE
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -137,8 +137,16 @@ flow-ci: place check-floorplan test-check-floorplan
 SIGNOFF_JOBS ?= 8
 SIGNOFF_DIR := build/signoff
 
+# Formal checks that stand for the mutant survivors' tests, each with a task
+# that must fail
+formal:
+	@mkdir -p build/formal
+	cd tb/formal && sby -f --prefix ../../build/formal/estimate_read estimate_read.sby
+	cd tb/formal && sby -f --prefix ../../build/formal/handshake handshake_sync_equiv.sby
+
 ci:
 	python3 model/test_model.py
+	$(MAKE) formal
 	python3 model/eddy_dfs_model.py $(patsubst %/meta.hex,%,$(wildcard tests/cases/*/meta.hex))
 	signoff run signoff/eddy_dfs.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/ci -j $(SIGNOFF_JOBS)
 	$(MAKE) flow-ci
