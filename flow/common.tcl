@@ -28,6 +28,7 @@ proc load_libraries {{corners {slow fast}}} {
 proc load_checkpoint {name {corners {slow fast}}} {
   load_libraries $corners
   read_db $::result_dir/$name.odb
+  set_placement_padding -global -left $::cell_padding -right $::cell_padding
   read_constraints
   set_parasitic_layers
 }
@@ -117,6 +118,8 @@ proc check_macros {} {
 }
 
 # Signals route on M2 to M7 and clocks on M4 to M7. M8 and M9 carry supply only.
+# The detailed router and pin access take the same range from here; their own
+# layer options are deprecated.
 # With a flat 0.25 the detailed router met some 8,000 end-of-line faults on
 # M2 in its first pass and took half an hour a pass, while M4 to M7 stayed
 # nearly empty. M2 and M3 are reserved more, and the upper layers less.

@@ -44,8 +44,96 @@ foreach inst $macros {
   [$inst findITerm $macro_clock_pin] disconnect
 }
 
+# The tree's default non-default rule doubled the spacing of some 420 upper
+# clock nets, among them the 48 entry clocks inside the operand register
+# file, where the router's faults gathered (run drtest-1). The clock nets are
+# short and routed with the default rule.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -balance_levels -repair_clock_nets
+  -sink_clustering_enable -balance_levels -repair_clock_nets -apply_ndr none
+
+# Wide clock leaves
+# The tree builder places a gated branch's leaf buffers on a grid over the
+# branch's whole sink region, so a leaf can sit 45 um from its registers or
+# span 134 um (u_tone_buffer.odd_clk in route-3), and the leaf wire alone then
+# takes its sinks past the clock slew limit at TT. A leaf buffer more than
+# 10 um from its sinks' centre moves there, and a leaf wider than 60 um is
+# split among copies of its buffer driven from the same net, so the tree
+# keeps its depth.
+set leaf_span_um 60.0
+set leaf_offset_um 10.0
+proc sink_groups {sinks span} {
+  set xs [lmap sink $sinks { lindex $sink 1 }]
+  set ys [lmap sink $sinks { lindex $sink 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height <= $span || [llength $sinks] < 2} { return [list $sinks] }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]] $span] \
+    [sink_groups [lrange $sorted $half end] $span]]
+}
+proc split_wide_leaves {span_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set span [expr {round($span_um * $dbu)}]
+  set copies 0
+  set split 0
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+    if {![llength $sinks]} continue
+    set leaf 1
+    foreach sink $sinks {
+      if {[string match clkbuf_* [[[lindex $sink 0] getInst] getName]]} { set leaf 0 }
+    }
+    if {!$leaf} continue
+    set groups [sink_groups $sinks $span]
+    if {[llength $groups] > 1} { incr split }
+    set input_net [[$inst findITerm A] getNet]
+    set index 0
+    foreach group $groups {
+      set xs [lmap sink $group { lindex $sink 1 }]
+      set ys [lmap sink $group { lindex $sink 2 }]
+      set cx [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+      set cy [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+      if {$index == 0} {
+        lassign [[$inst findITerm Y] getAvgXY] found x y
+        if {abs($x - $cx) + abs($y - $cy) > $::leaf_offset_um * $dbu} {
+          $inst setLocation $cx $cy
+          incr moved
+        }
+      } else {
+        set name [$inst getName]_split_$index
+        set copy [odb::dbInst_create $block [$inst getMaster] $name]
+        set copy_net [odb::dbNet_create $block [$net getName]_split_$index]
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect $input_net
+        [$copy findITerm Y] connect $copy_net
+        foreach sink $group {
+          set iterm [lindex $sink 0]
+          $iterm disconnect
+          $iterm connect $copy_net
+        }
+        $copy setLocation $cx $cy
+        $copy setPlacementStatus PLACED
+        incr copies
+      }
+      incr index
+    }
+  }
+  utl::info FLW 48 "$split clock leaves wider than $span_um um split, $copies buffer copies added, $moved leaf buffers moved to their sinks"
+}
+split_wide_leaves $leaf_span_um
 
 # Each macro takes its clock through a buffer of its own beside the clock
 # pin, driven from the net one level above its address gate's leaf net. The
@@ -260,6 +348,159 @@ foreach inst $macros {
   utl::info FLW 46 [format "%s clock leads its input registers by %.1f ps at FF after %d levels" [$inst getName] $lead $level]
 }
 utl::info FLW 47 "macro clock buffers climbed $climbed levels in all"
+
+# Gated branch balance
+# The tree builder balances the clock gates as one set of sinks, but the
+# branches below them differ in depth and wire, and their registers' mean
+# latencies spread over some 90 ps at SS (route-3 flow, placement wires).
+# Delay buffers ahead of an early gate's clock pin bring its branch up
+# towards the 90th percentile of the register latencies before the balance,
+# one buffer a round.
+set branch_delay_buffer BUFx4_ASAP7_75t_L
+set branch_rounds 6
+set branch_tolerance_ps 12.0
+proc gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return "" }
+    if {[string match ICG* [[$driver getMaster] getName]]} { return $driver }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} { return "" }
+    set net [$input getNet]
+  }
+}
+set branches {}
+foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {[[$inst getMaster] isBlock]} continue
+  set gate [gate_of $inst]
+  if {$gate ne ""} { dict lappend branches [$gate getName] $pin }
+}
+set clock_pins [all_registers -clock clk -clock_pins -edge_triggered]
+set inserted 0
+sta::find_timing_cmd 0
+set times [lsort -real [lmap pin $clock_pins { get_property $pin arrival_max_rise }]]
+set target [lindex $times [expr {[llength $times] * 9 / 10}]]
+for {set round 0} {$round < $branch_rounds} {incr round} {
+  sta::find_timing_cmd 0
+  set late 0
+  dict for {gate pins} $branches {
+    set times [lmap pin $pins { get_property $pin arrival_max_rise }]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    if {$mean >= $target - $branch_tolerance_ps || [tcl::mathfunc::max {*}$times] > $target} continue
+    set inst [$block findInst $gate]
+    set clock_pin [$inst findITerm CLK]
+    lassign [$clock_pin getAvgXY] found x y
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $branch_delay_buffer -net [[$clock_pin getNet] getName] -load_pins [list $gate/CLK] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name ${gate}_balance_$round -net_name ${gate}_balance_$round
+    incr inserted
+    incr late
+  }
+  estimate_parasitics -placement
+  utl::info FLW 52 [format "branch balance round %d: target %.1f ps, %d gates delayed" $round $target $late]
+  if {!$late} break
+}
+utl::info FLW 53 "$inserted delay buffers ahead of clock gates"
+
+# Leaf balance
+# Within a branch the leaves still differ by up to 50 ps, from wire and from
+# the split leaves. Each early leaf gets a delay buffer at its driver's input
+# in the same way.
+proc leaf_driver {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+set leaves {}
+foreach pin $clock_pins {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {[[$inst getMaster] isBlock]} continue
+  set driver [leaf_driver $pin]
+  if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+    dict lappend leaves [$driver getName] $pin
+  }
+}
+# Only drivers of registers alone count as leaves: delaying a driver that
+# also feeds other buffers would move their leaves too.
+foreach driver [dict keys $leaves] {
+  foreach iterm [[[[$block findInst $driver] findITerm Y] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[regexp {^(BUF|ICG|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      dict unset leaves $driver
+      break
+    }
+  }
+}
+set leaf_inserted 0
+for {set round 0} {$round < $branch_rounds} {incr round} {
+  sta::find_timing_cmd 0
+  set late 0
+  dict for {driver pins} $leaves {
+    set times [lmap pin $pins { get_property $pin arrival_max_rise }]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    if {$mean >= $target - $branch_tolerance_ps || [tcl::mathfunc::max {*}$times] > $target} continue
+    set inst [$block findInst $driver]
+    set input [$inst findITerm A]
+    lassign [$input getAvgXY] found x y
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $branch_delay_buffer -net [[$input getNet] getName] -load_pins [list $driver/A] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name ${driver}_balance_$round -net_name ${driver}_balance_$round
+    incr leaf_inserted
+    incr late
+  }
+  estimate_parasitics -placement
+  utl::info FLW 54 [format "leaf balance round %d: %d leaves delayed" $round $late]
+  if {!$late} break
+}
+utl::info FLW 55 "$leaf_inserted delay buffers ahead of clock leaves"
+
+# cfg_clk insertion
+# In scan shift one tester clock drives both clock pins, and clk's deeper
+# tree arrives some 170 ps after cfg_clk's. The words that cross between the
+# two domains then miss shift-mode hold by up to 136 ps (run signoff-1), and
+# their hold buffers land on functional paths. Buffers at the cfg_clk root
+# bring its mean register latency up to clk's at SS. The clocks are
+# asynchronous in functional mode, and the register port's budgets count from
+# the tree, so the extra latency costs nothing there.
+set cfg_clk_delay_buffer BUFx4_ASAP7_75t_L
+set cfg_clk_delay_limit 20
+proc mean_latency {clock} {
+  set times [lmap pin [all_registers -clock $clock -clock_pins -edge_triggered] { pin_arrival_of $pin $clock slow }]
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+proc pin_arrival_of {pin clock corner} {
+  foreach {name corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] {
+    if {$name eq $clock} { return [expr {[dict get $corners $corner] * 1e12}] }
+  }
+  utl::error FLW 49 "no $clock arrival at [get_full_name $pin]"
+}
+set cfg_clk_net [[$block findBTerm cfg_clk] getNet]
+set delay_count 0
+sta::find_timing_cmd 0
+set gap [expr {[mean_latency clk] - [mean_latency cfg_clk]}]
+utl::info FLW 50 [format "clk leads cfg_clk by %.1f ps in mean latency at SS before delay" $gap]
+while {$gap > 10.0 && $delay_count < $cfg_clk_delay_limit} {
+  set loads [lmap iterm [$cfg_clk_net getITerms] { string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+  lassign [[lindex [$cfg_clk_net getITerms] 0] getAvgXY] found x y
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell $cfg_clk_delay_buffer -net [$cfg_clk_net getName] -load_pins $loads \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name cfg_clk_delay_$delay_count -net_name cfg_clk_delay_$delay_count
+  incr delay_count
+  estimate_parasitics -placement
+  sta::find_timing_cmd 0
+  set gap [expr {[mean_latency clk] - [mean_latency cfg_clk]}]
+}
+utl::info FLW 51 [format "%d delay buffers at the cfg_clk root, clk then leads by %.1f ps" $delay_count $gap]
 
 report_tree $report_dir/cts_tree_before_repair.rpt
 

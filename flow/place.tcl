@@ -11,7 +11,7 @@ set_dont_use $dont_use
 # default two in little more than half the time.
 remove_buffers
 global_placement -timing_driven -timing_driven_net_reweight_overflow $timing_overflow \
-  -routability_driven -density $place_density -pad_left 1 -pad_right 1
+  -routability_driven -density $place_density -pad_left $cell_padding -pad_right $cell_padding
 write_checkpoint 5_1_global
 
 # Scan chains

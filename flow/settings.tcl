@@ -116,6 +116,12 @@ set lockup_latch DLLx1_ASAP7_75t_L
 set scan_out_gate AND2x2_ASAP7_75t_L
 
 # Placement
-set place_density 0.62
+# At 0.62 the logic formed one dense blob east of the SRAMs and left the
+# north-east and south-east corners empty, and the router's faults gathered
+# inside it (route-1, route-2). The cells fill 45% of the free area, so a
+# target of 0.52 spreads them over most of it. Every cell keeps a site free
+# on each side, at global and at detailed placement, for pin access.
+set place_density 0.52
+set cell_padding 1
 set timing_overflow {20}
 set threads [expr {[info exists ::env(NUM_THREADS)] ? $::env(NUM_THREADS) : 6}]
