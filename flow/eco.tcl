@@ -43,11 +43,10 @@ foreach net [$block getNets] {
 # Shift paths are freed as in the earlier stages.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 unset_case_analysis [get_ports {scan_en scan_in[*]}]
-global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -setup -setup_margin 8 -repair_tns 100
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 5 -max_buffer_percent 2
+repair_timing -hold -hold_margin 8 -max_buffer_percent 2
 set_dont_use $hold_cells
 
 # Legalize the new and changed cells alone
@@ -71,7 +70,7 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-# Nets whose cells or pins changed lose their wires
+# Nets touched by the repair
 set touched [dict create]
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
@@ -87,16 +86,23 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
-dict for {name net} $touched {
+utl::info FLW 60 "[llength $changed] cells added or changed, [dict size $touched] nets touched"
+
+# Routing again
+# Every signal net is routed again from new guides. With the old wires kept
+# and only the touched nets rerouted, the router started over on every net
+# from the guides stored with the routed database, on top of the old wires
+# (2.8 million faults in its first pass on route-4), so the old wires go.
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 60 "[llength $changed] cells added or changed, [dict size $touched] nets to route again"
 global_connect
-global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
-detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+global_route -congestion_iterations 50 -congestion_report_file $report_dir/congestion_eco.rpt
+detailed_route -output_drc $report_dir/eco_drc.rpt -drc_report_iter_step 1 -verbose 1
 if {![design_is_routed]} {
   utl::error FLW 61 "the design has unrouted nets after the repair"
 }

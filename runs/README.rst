@@ -148,3 +148,30 @@ pictures are reduced copies of the flow's place.png and final.png.
      - n/a
      - n/a
      - `mutants-1.rst <mutants-1.rst>`_
+   * - drtest-1
+     - ffde58b (route-3's database)
+     - two router passes alone, fault map by layer and place
+     - n/a
+     - n/a
+     - 27,239 and 5,543 router faults
+     - n/a
+     - n/a
+     - `drtest-1.rst <drtest-1.rst>`_
+   * - ir-bumps-1
+     - 46ad334 (route-1's database)
+     - static drop with the plan's bump map
+     - n/a
+     - n/a
+     - drop VDD 2.31%, VSS 2.35%
+     - n/a
+     - n/a
+     - `ir-bumps-1.rst <ir-bumps-1.rst>`_
+   * - route-4
+     - db8e457, eco stage as recorded
+     - closure flow to GDS, final stage
+     - -11.9
+     - -24.4
+     - hold +0.3 ps; router 0 faults after 6 passes
+     - see record
+     - not measured
+     - `route-4.rst <route-4.rst>`_

@@ -8,18 +8,19 @@ One report a symbol leaves on the report stream. The block is one flat hard
 macro in the ASAP7 kit at 1.125 GHz (888.8 ps) on `clk`, with its registers on a
 200 MHz `cfg_clk`, and holds eight 256 x 128 SRAMs.
 
-![Routed layout, run route-1](runs/route-1.png)
+![Routed layout, run route-4](runs/route-4.png)
 
-The design is **not signed off**. The whole flow has run to GDS (run route-1),
-the sign-off command has judged it in full, in both modes, and `make signoff`
-has rebuilt and judged it again as one command from a clean checkout (run
-make-signoff-1). That pass is dirty on purpose: the router stopped after three
-passes with faults left, setup misses at SS, and the clock tree misses its own
-budgets. Every failing item stands in signoff/pending with its figure and
-cause. The RTL is frozen (see below). A second pass with closure changes
-(run route-2) was stopped in detailed routing, where the router no longer
-converged, so its figures end there, and a third (route-3, with the core
-fixed at the frozen outline again) was stopped after global route.
+The design is **not signed off**. The first full pass (route-1, signoff-1,
+make-signoff-1) gave SIGNOFF OPEN with every miss pending. The closure flow of
+run route-4 then took the frozen RTL to GDS again: the router now converges to
+no fault in six passes and 12 minutes (route-2 stopped at 129 faults after nine
+passes of up to 30 minutes), static drop passes on both rails with the plan's
+bump map (run ir-bumps-1), and the rtl check proves every register of the new
+synthesis (rtl-probe-6). Setup at SS is still -11.9 ps at the final stage of
+route-4, and the clock-tree figures of route-4 have not been judged after
+extraction yet. The sign-off command's full run on route-4 was started but had
+not finished when these figures were written, so the table below still gives
+route-1's sign-off figures where route-4 has none.
 
 ## Targets and results
 
@@ -108,69 +109,48 @@ and names it in its commit.
 ## Closed and open
 
 Closed:
-- Specification, interface specification and design review table (doc/).
+- Specification, interface specification, integration notes and design review
+  table, each review row naming its test or run and result (doc/).
 - Bit-exact reference model and generated test vectors (model/, tests/cases/).
 - RTL of every unit at full size, LANES = 3 (rtl/), frozen at commit fd782ce.
 - Self-checking top-level testbench (12 runs) and a four-state reset simulation (tb/).
 - Constraints for the functional and shift modes (constraints/).
-- Flow to GDS (flow/): synthesis, floorplan, power grid, scan, placement with
-  scan stitching, clock trees with the chains reordered by clock leaf and the
-  SRAM clocks led ahead of their input registers, hold repair in shift mode,
-  global routing, detailed routing without a pass limit, repair on extracted
-  parasitics, fill, DEF, SPEF, netlist and GDS. The stages after detailed
-  routing have run only on route-1 (see Open).
-- The first full pass (route-1) and the sign-off command's full run on it
-  (signoff-1), with every failing item in signoff/pending.
-- `make signoff` as one command from a clean checkout (make-signoff-1, 8,126 s,
-  36.9 GB peak).
-- Own checks: floorplan and scan targets on the placed database (in CI), scan
-  shift and reset simulations on the final netlist, layout figures.
-- Coverage in CI (99.3% of lines, 98.5% of branches).
-- The second review's five cases (design review table, rows S1 to S5).
+- Flow to GDS (flow/), including repair on extracted parasitics (eco stage)
+  with a full reroute, run end to end in route-4.
+- Detailed routing: no fault after six passes, 11 min 49 s, 18.8 GB (route-4;
+  cause and fix in runs drtest-1 and route-4).
+- Static IR drop: VDD 2.31%, VSS 2.35% against 3% with the plan's bump map,
+  20 bumps a rail (ir-bumps-1, on route-1's grid).
+- The rtl check on the synthesized netlist: 0 of 13,660 registers unproved
+  (rtl-probe-6; synthesis maps memories before keeping registers).
+- Hand-off scripts (`make handoff`): abstract LEF, netlists, SPEF, GDS,
+  one-corner Liberty models at SS, FF and TT, SoC SDC, with checks that fail
+  on their bad inputs. The committed views in handoff/ come from route-1.
+- Mutant survivors: the extra SRAM read is proved unreachable and the early
+  load equivalent at the real clock ratio by sby (`make formal`, in CI); see
+  runs/mutants-1.rst.
+- Coverage in CI (100% of lines, 99.36% of branches, run mutants-1).
 
 Open:
-- Every row of signoff/pending: setup at SS (-11.6 ps in the multiplier's low
-  partial products), hold at FF and in shift mode, SI slew, clock slew at TT,
-  the router's faults (161 markers, 14 shorts, 5 DRC markers), VSS drop, clock
-  skew and the SRAM clock lead.
-- The rtl check: 2,647 of 13,487 registers' next states differ from the RTL
-  in signoff-1. Synthesis had recoded five state machines and merged equal
-  registers. It now keeps every register as written, which on the synthesized
-  netlist alone leaves 264 (run rtl-probe-3), from registers that tone_buffer
-  and channel_store both take from launch_tone. No final netlist of the new
-  synthesis has been checked yet.
-- Run route-2 (flow at fe13061) was stopped in detailed routing with the
-  router at 129 faults after its pass 8, 11 to 15 minutes a pass and barely
-  converging (135 after pass 7), in clusters on M2 to M5 whose cause has not
-  been found. The repair stage on extracted parasitics (flow/eco.tcl) has run
-  only its repair half, on route-1's routed database (143 cells changed, 275
-  nets to reroute, setup +3.2 ps and hold +5.0 ps on the repair's own view,
-  in which the new nets have no wire parasitics);
-  its rerouting half has not run yet.
-- The new synthesis moved route-2's core to 182.74 x 228.42 um, off the
-  outline declared at RTL freeze. The floorplan now fixes the core at the
-  frozen outline (commit 6a43eaf). Run route-3 took that flow through global
-  route: setup repair reached -0.013 ps, but the second global route that
-  follows it moved the worst path back to -46.0 ps (complex multiplier), so
-  repair at global route needs routes that stay put under it.
-- The shift-hold stage put some buffers after the gate where the reset joins
-  the crossing words. The reset path then missed functional setup by 111 ps at
-  global route until the functional repair fixed it (route-2), which may have
-  removed some of those buffers; that was not checked.
-- The cell count is about 60% above the block's size of 50,000 placed cells
-  (65,269 standard cells at synthesis, 79,887 placed with taps).
-- Mutation survivors at 28 of 30 and 18 of 20 caught (the items pass): an extra
-  SRAM read in channel_store (power only), the phase-entry start mark forced in
-  symbol_control, a timer reset bit in symbol_control and an early load in
-  handshake_sync. The second one changes the phase FIFO's push symbol only in
-  an armed cycle without a mark, in which nothing is pushed and the symbol is
-  not read, so it is equivalent by that reading of the code; no tool has
-  proved it. The workload run now also sends two unmarked words on each data
-  stream between est_sop and the stream's own mark, which the block must drop
-  (interface specification, Packets and symbols). The bench had never sent
-  such words; a phase stream that starts on one fails it, and that fault
-  stands in the sign-off configuration. The other three survivors have no
-  written proof of equivalence yet.
+- Setup at SS: -11.9 ps at route-4's final stage (rpt_data[43]_reg/D); the
+  eco stage's full reroute undid part of its repair. At global route the worst
+  paths were lane 0's product registers, where the launch clock arrives 40 ps
+  after the capture clock.
+- Hold at FF is +0.3 ps at route-4's final stage, with 8 ps of repair margin
+  mostly used by the reroute.
+- The sign-off run on route-4, the own checks on it (clock skew, insertion,
+  SRAM lead, scan shift, reset simulation) and the clock slew at TT after
+  extraction: not judged yet. Clock skew at the tree stage (placement
+  parasitics) fell from 65 to 35 ps between the 5th and 95th percentiles.
+- signoff/pending still holds the route-1 rows except static drop; rows that
+  route-4 closes are removed only after the sign-off run on it.
+- Hand-off views from the closing run, their [[rebuilt]] entries, the release
+  and the clean-checkout `make signoff` of the closure flow.
+- The handshake_sync early-load survivor changes the ports after a
+  configuration reset, in a window that the interface specification leaves
+  open; survivor 98 (timer reset) is argued by reading only; survivor 24 has
+  no tool proof.
+- Registers that only assertions read are kept in silicon (18 flops).
 
 ## Layout of the repository
 
@@ -179,10 +159,11 @@ Open:
 | doc/ | specification, interface specification, integration notes, design review |
 | model/ | Python reference model, vector generator and model tests |
 | rtl/ | SystemVerilog, one module per file |
-| tb/ | top-level testbench, reset simulation and the SRAM simulation model |
+| tb/ | top-level testbench, reset simulation, the SRAM simulation model and formal checks (tb/formal) |
 | constraints/ | SDC by mode |
 | flow/ | Yosys and OpenROAD stages |
-| scripts/ | own checks on the flow's databases |
+| scripts/ | own checks on the flow's databases, hand-off checks |
+| handoff/ | committed text views of the hand-off (LEF, Liberty, SDC, manifest) |
 | signoff/ | sign-off configuration and the locked limits |
 | runs/ | run records |
 
@@ -190,7 +171,7 @@ Open:
 
 The project needs the machine's `signoff` command (the project's sign-off tool),
 yosys with read_slang, OpenROAD, Icarus Verilog, Verilator, KLayout, Python 3,
-GNU make and the ASAP7 platform of the flow installation (`$FLOW_HOME`). The
+SymbiYosys (sby), GNU make and the ASAP7 platform of the flow installation (`$FLOW_HOME`). The
 flow reads the platform in place.
 
 ## Tests
@@ -199,7 +180,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model tests, checks the vectors against the model, runs
+It runs the model tests, the two formal checks (`make formal`), checks the vectors against the model, runs
 `signoff run signoff/eddy_dfs.toml --only lock,design,bench,coverage,mutants`,
 builds the design through placement (`make flow-ci`, eight threads) with the
 floorplan check and its two failing inputs, and runs `signoff run --early` on
@@ -217,5 +198,7 @@ database, and `make signoff` does everything.
 The figures above come from the flow at commit 1853b5b and the RTL at commit
 fd782ce, in runs route-1 and signoff-1, and again from commit 3f1161d in run
 make-signoff-1 (the same layout and figures); the rtl probe figures come from
-commit 5d31d46, the route-2 figures from commit fe13061 and the route-3
-figures from commit ffde58b.
+commit 5d31d46 (rtl-probe-1 to 3) and 7a5cdb7 (rtl-probe-4 to 6), the route-2
+figures from commit fe13061, the route-3 figures from commit ffde58b, the
+ir-bumps-1 figures from commit 46ad334 and the route-4 figures from commit
+db8e457 with the eco stage of the commit that records them.
