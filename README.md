@@ -16,11 +16,12 @@ run route-4 then took the frozen RTL to GDS again: the router now converges to
 no fault in six passes and 12 minutes (route-2 stopped at 129 faults after nine
 passes of up to 30 minutes), static drop passes on both rails with the plan's
 bump map (run ir-bumps-1), and the rtl check proves every register of the new
-synthesis (rtl-probe-6). Setup at SS is still -11.9 ps at the final stage of
-route-4, and the clock-tree figures of route-4 have not been judged after
-extraction yet. The sign-off command's full run on route-4 was started but had
-not finished when these figures were written, so the table below still gives
-route-1's sign-off figures where route-4 has none.
+synthesis (rtl-probe-6). The sign-off command's full run on route-4 (signoff-4)
+closed the rtl check, the router and LVS shorts, functional hold and clock
+slew, but still fails setup (-9.4 ps), shift-mode hold (-40.1 ps from the scan
+inputs), port-register skew, slew on 5 pins, and a new set of routing-rule and
+DRC markers whose cause has not been found. The table below gives route-1's
+sign-off figures where route-4 has none.
 
 ## Targets and results
 
@@ -138,12 +139,16 @@ Open:
   after the capture clock.
 - Hold at FF is +0.3 ps at route-4's final stage, with 8 ps of repair margin
   mostly used by the reroute.
-- The sign-off run on route-4, the own checks on it (clock skew, insertion,
-  SRAM lead, scan shift, reset simulation) and the clock slew at TT after
-  extraction: not judged yet. Clock skew at the tree stage (placement
-  parasitics) fell from 65 to 35 ps between the 5th and 95th percentiles.
-- signoff/pending still holds the route-1 rows except static drop; rows that
-  route-4 closes are removed only after the sign-off run on it.
+- Sign-off on route-4 (signoff-4, SIGNOFF FAIL): setup -9.4 ps, shift-mode
+  hold -40.1 ps from the scan inputs, clk port-register skew 56.4 ps against
+  44.4, 5 pins over the slew limit, and new routing-rule markers (Min_Area,
+  Corner_Spacing) and DRC markers (V1.M2.EN.2 22,009) with 9 database shapes
+  missing from the GDS. Each is in signoff/pending. runs/signoff.csv still
+  holds route-1's figures, so the record check fails on route-4.
+- The own checks (clock skew, insertion, SRAM lead, scan shift, reset
+  simulation) have not run on route-4; their pending rows give route-1's
+  figures. Clock skew at the tree stage (placement parasitics) fell from 65
+  to 35 ps between the 5th and 95th percentiles.
 - Hand-off views from the closing run, their [[rebuilt]] entries, the release
   and the clean-checkout `make signoff` of the closure flow.
 - The handshake_sync early-load survivor changes the ports after a
