@@ -175,3 +175,12 @@ pictures are reduced copies of the flow's place.png and final.png.
      - see record
      - not measured
      - `route-4.rst <route-4.rst>`_
+   * - signoff-4
+     - 086742a (route-4's database)
+     - sign-off command in full, SIGNOFF FAIL (22 passed)
+     - -9.4
+     - see record
+     - hold at FF passed; shift hold -40.1 ps on 7 endpoints
+     - 12,227 um2 of cells
+     - n/a
+     - `signoff-4.rst <signoff-4.rst>`_
