@@ -37,7 +37,7 @@ place: $(BUILD_DIR)/5_place.odb
 cts: $(BUILD_DIR)/6_cts.odb
 shift-hold: $(BUILD_DIR)/6_1_shift_hold.odb
 route: $(BUILD_DIR)/7_route.odb
-eco: $(BUILD_DIR)/7_5_eco.odb
+eco: $(BUILD_DIR)/7_6_eco.odb
 final: $(BUILD_DIR)/6_final.odb
 
 # Input stamps
@@ -79,8 +79,12 @@ $(STAMP_DIR)/eco3_repair: $(BUILD_DIR)/7_4_eco.odb FORCE
 	$(call stamp,$(BUILD_DIR)/7_4_eco.odb $(BUILD_DIR)/7_4_eco.spef flow/eco_skew.tcl flow/reports.tcl $(FLOW_COMMON))
 $(STAMP_DIR)/eco3: $(BUILD_DIR)/7_5_repaired.odb FORCE
 	$(call stamp,$(BUILD_DIR)/7_5_repaired.odb flow/eco_route.tcl flow/reports.tcl $(FLOW_COMMON),$(ROUTE_THREADS))
-$(STAMP_DIR)/final: $(BUILD_DIR)/7_5_eco.odb FORCE
-	$(call stamp,$(BUILD_DIR)/7_5_eco.odb flow/final.tcl flow/gds.py $(FLOW_COMMON))
+$(STAMP_DIR)/eco4_repair: $(BUILD_DIR)/7_5_eco.odb FORCE
+	$(call stamp,$(BUILD_DIR)/7_5_eco.odb flow/pin_clearance.tcl $(FLOW_COMMON))
+$(STAMP_DIR)/eco4: $(BUILD_DIR)/7_6_repaired.odb FORCE
+	$(call stamp,$(BUILD_DIR)/7_6_repaired.odb flow/eco_route.tcl flow/reports.tcl $(FLOW_COMMON),$(ROUTE_THREADS))
+$(STAMP_DIR)/final: $(BUILD_DIR)/7_6_eco.odb FORCE
+	$(call stamp,$(BUILD_DIR)/7_6_eco.odb flow/final.tcl flow/gds.py $(FLOW_COMMON))
 
 # Stages
 
@@ -142,6 +146,16 @@ $(BUILD_DIR)/7_5_eco.odb: $(STAMP_DIR)/eco3
 	$(call TIMED,eco3_route) env ECO_STAGE=7_5 NUM_THREADS=$(ROUTE_THREADS) openroad -no_init -exit \
 	  -threads $(ROUTE_THREADS) flow/eco_route.tcl 2>&1 | tee $(LOG_DIR)/7_5_eco.log
 
+# A fourth round keeps the layer above each boundary pin free of wires
+# (flow/pin_clearance.tcl), so that the abstract leaves a way into each pin.
+$(BUILD_DIR)/7_6_repaired.odb: $(STAMP_DIR)/eco4_repair
+	$(call TIMED,eco4_repair) env ECO_FROM=7_5_eco ECO_STAGE=7_6 $(OPENROAD) flow/pin_clearance.tcl 2>&1 \
+	  | tee $(LOG_DIR)/7_6_repaired.log
+
+$(BUILD_DIR)/7_6_eco.odb: $(STAMP_DIR)/eco4
+	$(call TIMED,eco4_route) env ECO_STAGE=7_6 NUM_THREADS=$(ROUTE_THREADS) openroad -no_init -exit \
+	  -threads $(ROUTE_THREADS) flow/eco_route.tcl 2>&1 | tee $(LOG_DIR)/7_6_eco.log
+
 # The final database, DEF, netlist and GDS come from one stage.
 $(BUILD_DIR)/6_final.odb: $(STAMP_DIR)/final
 	$(call TIMED,final) $(OPENROAD) flow/final.tcl 2>&1 | tee $(LOG_DIR)/8_final.log
@@ -179,6 +193,9 @@ congestion-map: $(BUILD_DIR)/6_1_shift_hold.odb
 # database. Each step stops the run on its first failure.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_DIR := build/signoff
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run, for a change
+# that moves the main figures; the file is then committed.
+SIGNOFF_FLAGS ?=
 
 # Formal checks that stand for the mutant survivors' tests, each with a task
 # that must fail
@@ -216,7 +233,7 @@ signoff:
 # committed ones.
 signoff-steps: final
 	-$(MAKE) handoff
-	-signoff run signoff/eddy_dfs.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/eddy_dfs 2>&1 | tee $(REPORTS_DIR)/signoff.log
+	-signoff run signoff/eddy_dfs.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/eddy_dfs 2>&1 | tee $(REPORTS_DIR)/signoff.log
 	-$(MAKE) own-checks
 	-$(MAKE) test-own-checks
 	tail -1 $(REPORTS_DIR)/signoff.log | grep -E '^SIGNOFF (PASS|OPEN)'

@@ -150,3 +150,45 @@ proc clear_end {members registers} {
   while {$last > 0 && [takes_from [lindex $members $last] $registers]} { incr last -1 }
   return [concat [lreplace $members $last $last] [list [lindex $members $last]]]
 }
+
+# Useful skew
+# A delay buffer ahead of a capture register's clock pin moves its capture
+# edge later by the buffer's delay and takes as much from the paths that the
+# register launches and from the hold slack at its D pin. Each setup endpoint
+# under threshold_ps whose register keeps keep_ps of both gets one. The
+# endpoints are read before any edit, since an edit leaves the path objects
+# of the timer stale. Returns the number of registers delayed.
+proc delay_capture_clocks {threshold_ps keep_ps buffer prefix} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set candidates {}
+  foreach path [find_timing_paths -path_delay max -slack_max $threshold_ps -group_path_count 50 -endpoint_path_count 1] {
+    set endpoint [get_property $path endpoint]
+    lappend candidates [list [get_full_name $endpoint] [get_full_name [get_cells -of_objects $endpoint]] \
+      [get_property $path slack]]
+  }
+  set skewed 0
+  foreach candidate $candidates {
+    lassign $candidate endpoint cell slack
+    set output [get_pins -quiet $cell/QN]
+    set clock [get_pins -quiet $cell/CLK]
+    if {$output eq "" || $clock eq ""} {
+      utl::warn FLW 70 "$endpoint is not the D pin of a flop, left as it is"
+      continue
+    }
+    set launch [get_property $output slack_max]
+    set hold [get_property [get_pins $endpoint] slack_min]
+    if {$launch < $keep_ps || $hold < $keep_ps} {
+      utl::warn FLW 71 [format "%s keeps %.1f ps of launch and %.1f ps of hold slack, too little to delay its clock" $cell $launch $hold]
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $clock]
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell $buffer -net [[$iterm getNet] getName] -load_pins [list $cell/CLK] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name ${prefix}_$skewed -net_name ${prefix}_$skewed
+    utl::info FLW 72 [format "%s: setup %.1f ps, launch %.1f ps, hold %.1f ps; clock delayed" $cell $slack $launch $hold]
+    incr skewed
+  }
+  return $skewed
+}

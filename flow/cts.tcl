@@ -6,14 +6,20 @@ load_checkpoint 5_place
 set block [ord::get_db_block]
 set_dont_use $dont_use
 
-# The tree is LVT, as are the flops.
+# The tree's buffers and clock gates are SLVT. With LVT cells the latest
+# flop sat 427 ps behind the clk port at SS on placement wires, against the
+# 300 ps insertion budget, and SLVT cells took 60 ps off it (run cts-3). The
+# tree is a few thousand cells, well inside the SLVT share. The tree builder
+# takes the root cell for some 1,200 of its buffers (1,185 BUFx16f in run
+# cts-3); as x12f they take 68 um2 less, for 7 ps on the latest flop.
 set clock_wire_layer M5
-set clock_root_buffer BUFx16f_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_entry_buffer BUFx16f_ASAP7_75t_SL
 set macro_clock_pin clk
 set macro_clock_source u_addr_gate.u_icg
-set macro_clock_buffer BUFx4_ASAP7_75t_L
-set clock_gate_master ICGx3_ASAP7_75t_L
+set macro_clock_buffer BUFx4_ASAP7_75t_SL
+set clock_gate_master ICGx3_ASAP7_75t_SL
 
 # Clock nets are estimated on M5, where the router puts the trunks. The
 # platform's default clock RC is close to three times M5's resistance and
@@ -22,8 +28,8 @@ set_wire_rc -clock -layer $clock_wire_layer
 
 # Clock gates
 # The RTL's gates are RVT x1 cells, which put about a third of the insertion
-# delay of a gated branch into the gate itself. They become LVT x3 cells, as
-# strong as the tree's buffers.
+# delay of a gated branch into the gate itself. They become SLVT x3 cells, as
+# strong and as fast as the tree's buffers.
 set gate_master [[ord::get_db] findMaster $clock_gate_master]
 set gates 0
 foreach inst [$block getInsts] {
@@ -48,8 +54,30 @@ foreach inst $macros {
 # clock nets, among them the 48 entry clocks inside the operand register
 # file, where the router's faults gathered (run drtest-1). The clock nets are
 # short and routed with the default rule.
+# The tree builder's dummy loads (1,108 cells, about 120 um2 in run cts-3)
+# moved neither the latest nor the earliest flop, and the balance steps below
+# do that work, so none are inserted. The clock gates are the sinks of a tree
+# of their own, whose leaf buffers by default serve up to four gates over
+# 168 um; within 60 um the latest flop came 11 ps earlier (run cts-3).
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -balance_levels -repair_clock_nets -apply_ndr none
+  -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load \
+  -macro_clustering_size 4 -macro_clustering_max_diameter 60
+
+# Clock entry
+# The clk port sits on the south edge and the tree's root buffer at the centre
+# of its sinks, some 118 um away, so the port's own driver (the driving cell
+# of the constraints) would drive that trunk. A buffer beside the port drives
+# it instead, which took 16 ps off every flop (run cts-3).
+set clock_port [$block findBTerm clk]
+set clock_port_net [$clock_port getNet]
+set port_box [lindex [[lindex [$clock_port getBPins] 0] getBoxes] 0]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+set dbu [$block getDbUnitsPerMicron]
+set entry_loads [lmap iterm [$clock_port_net getITerms] { string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+insert_buffer -buffer_cell $clock_entry_buffer -net [$clock_port_net getName] -load_pins $entry_loads \
+  -location [list [expr {double($port_x) / $dbu}] [expr {double($port_y) / $dbu + 2.0}]] \
+  -buffer_name clk_entry -net_name clk_entry
 
 # Wide clock leaves
 # The tree builder places a gated branch's leaf buffers on a grid over the
@@ -429,21 +457,51 @@ foreach pin $clock_pins {
   }
 }
 # Only drivers of registers alone count as leaves: delaying a driver that
-# also feeds other buffers would move their leaves too.
+# also feeds other buffers would move their leaves too. The registers on such
+# a mixed net (a clock-gate enable register beside the leaf buffers of its
+# net, 20 ps ahead of the earliest leaf in run cts-3) are kept apart, and an
+# early group of them gets a delay buffer that drives them alone.
+set mixed {}
 foreach driver [dict keys $leaves] {
   foreach iterm [[[[$block findInst $driver] findITerm Y] getNet] getITerms] {
     if {[$iterm isOutputSignal]} continue
     if {[regexp {^(BUF|ICG|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      dict set mixed $driver [dict get $leaves $driver]
       dict unset leaves $driver
       break
     }
   }
 }
 set leaf_inserted 0
+set mixed_inserted 0
 for {set round 0} {$round < $branch_rounds} {incr round} {
   sta::find_timing_cmd 0
   set late 0
+  set fresh {}
+  dict for {driver pins} $mixed {
+    set times [lmap pin $pins { get_property $pin arrival_max_rise }]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    if {$mean >= $target - $branch_tolerance_ps || [tcl::mathfunc::max {*}$times] > $target} continue
+    set points [lmap pin $pins { lrange [[sta::sta_to_db_pin $pin] getAvgXY] 1 2 }]
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / double([llength $points])}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / double([llength $points])}]
+    set net [[[$block findInst $driver] findITerm Y] getNet]
+    set dbu [$block getDbUnitsPerMicron]
+    set name ${driver}_registers_$round
+    insert_buffer -buffer_cell $branch_delay_buffer -net [$net getName] \
+      -load_pins [lmap pin $pins { get_full_name $pin }] \
+      -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name $name -net_name $name
+    # The new buffer drives these registers alone, so it is a leaf from now
+    # on, under the name that insert_buffer gave it.
+    set name [[leaf_driver [lindex $pins 0]] getName]
+    dict set leaves $name $pins
+    dict unset mixed $driver
+    lappend fresh $name
+    incr mixed_inserted
+    incr late
+  }
   dict for {driver pins} $leaves {
+    if {$driver in $fresh} continue
     set times [lmap pin $pins { get_property $pin arrival_max_rise }]
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     if {$mean >= $target - $branch_tolerance_ps || [tcl::mathfunc::max {*}$times] > $target} continue
@@ -461,7 +519,7 @@ for {set round 0} {$round < $branch_rounds} {incr round} {
   utl::info FLW 54 [format "leaf balance round %d: %d leaves delayed" $round $late]
   if {!$late} break
 }
-utl::info FLW 55 "$leaf_inserted delay buffers ahead of clock leaves"
+utl::info FLW 55 "$leaf_inserted delay buffers ahead of clock leaves, $mixed_inserted ahead of registers on mixed nets"
 
 # cfg_clk insertion
 # In scan shift one tester clock drives both clock pins, and clk's deeper
@@ -516,6 +574,19 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 unset_case_analysis [get_ports {scan_en scan_in[*]}]
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns $tns_end_percent
+# Useful skew
+# With the branches balanced, a register can lose the skew that its paths
+# had: in run cts-3 the lane accumulator's upper bits (total[36] to
+# total[45] of lane 0) missed setup by up to 14.8 ps after the repair, on a
+# chain of SLVT adder cells whose launch register sits among the latest
+# flops, while those registers kept some 600 ps of launch and 73 ps of hold
+# slack. Each such capture register takes a delay buffer on its clock, as
+# the third eco round does on the routed design (flow/eco_skew.tcl).
+set tree_skew_keep_ps 60.0
+set tree_skew_buffer BUFx4_ASAP7_75t_L
+set tree_skewed [delay_capture_clocks 0.0 $tree_skew_keep_ps $tree_skew_buffer tree_useful_skew]
+utl::info FLW 56 "$tree_skewed registers clocked later by a delay buffer"
+estimate_parasitics -placement
 # The hold buffers of the kit are freed for this step alone.
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent

@@ -151,6 +151,22 @@ set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports {scan_in[*]}]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
 set_dont_use $hold_cells
+# After the hold repair the slew repair stopped on a net whose global route
+# it could not follow (RSZ-0074, "failed to build tree from global routes",
+# in round 2 of run release-1 and in round 1 of run release-3: net4470,
+# four pins within about a micron, then one such net after another when
+# each was set aside). Every net now gets a placement estimate, and the
+# SPEF read again puts the extracted parasitics back on every net that it
+# names, so the nets that the hold repair added keep a placement estimate
+# and the slew repair estimates the nets it changes in the same way. The
+# nets that lost a load to a hold buffer keep their extracted wire to that
+# load (the reader warns that the load is no longer on the net). In the
+# trial on release-3's routed database the slew repair then found 52
+# violations and put 92 buffers, and the setup repair ended at +9.8 ps.
+estimate_parasitics -placement
+foreach scene {slow fast} {
+  read_spef -corner $scene $result_dir/${eco_stage}_before.spef
+}
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
 

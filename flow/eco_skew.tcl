@@ -34,49 +34,18 @@ utl::redirectFileEnd
 # An endpoint qualifies when its setup slack is under skew_threshold_ps and
 # the register keeps skew_keep_ps of setup slack on the paths it launches
 # and of hold slack at its D pin, which the buffer's delay (about 20 ps at
-# SS) must not use up.
+# SS) must not use up (delay_capture_clocks in common.tcl).
 set skew_threshold_ps 5.0
 set skew_keep_ps 60.0
 set skew_buffer BUFx4_ASAP7_75t_L
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set placed [dict create]
 foreach inst [$block getInsts] {
   dict set placed [$inst getName] 1
 }
 
 global_route -start_incremental
-# The endpoints are read before any edit, since an edit leaves the path
-# objects of the timer stale.
-set candidates {}
-foreach path [find_timing_paths -path_delay max -slack_max $skew_threshold_ps -group_path_count 50 -endpoint_path_count 1] {
-  set endpoint [get_property $path endpoint]
-  lappend candidates [list [get_full_name $endpoint] [get_full_name [get_cells -of_objects $endpoint]] \
-    [get_property $path slack]]
-}
-set skewed 0
-foreach candidate $candidates {
-  lassign $candidate endpoint cell slack
-  set output [get_pins -quiet $cell/QN]
-  set clock [get_pins -quiet $cell/CLK]
-  if {$output eq "" || $clock eq ""} {
-    utl::warn FLW 70 "$endpoint is not the D pin of a flop, left as it is"
-    continue
-  }
-  set launch [get_property $output slack_max]
-  set hold [get_property [get_pins $endpoint] slack_min]
-  if {$launch < $skew_keep_ps || $hold < $skew_keep_ps} {
-    utl::warn FLW 71 [format "%s keeps %.1f ps of launch and %.1f ps of hold slack, too little to delay its clock" $cell $launch $hold]
-    continue
-  }
-  set iterm [sta::sta_to_db_pin $clock]
-  lassign [$iterm getAvgXY] found x y
-  insert_buffer -buffer_cell $skew_buffer -net [[$iterm getNet] getName] -load_pins [list $cell/CLK] \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name useful_skew_$skewed -net_name useful_skew_$skewed
-  utl::info FLW 72 [format "%s: setup %.1f ps, launch %.1f ps, hold %.1f ps; clock delayed" $cell $slack $launch $hold]
-  incr skewed
-}
+set skewed [delay_capture_clocks $skew_threshold_ps $skew_keep_ps $skew_buffer useful_skew]
 utl::info FLW 73 "$skewed registers clocked later by a delay buffer"
 
 # Legalize the new buffers alone

@@ -3,7 +3,16 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] reports.tcl]
 
 set ::clock_tree_built 1
-load_checkpoint 7_5_eco
+load_checkpoint 7_6_eco
+
+# The pin clearances of the fourth eco round have served the router. They go,
+# so that the abstract shows the space above each pin as free.
+set block [ord::get_db_block]
+set obstructions [$block getObstructions]
+foreach obstruction $obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
+utl::info FLW 91 "[llength $obstructions] pin clearances removed"
 
 # Fill
 # Fillers only, in each Vt, since the placer fills each gap with the implant
