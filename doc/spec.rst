@@ -507,8 +507,15 @@ Clock tree
 ~~~~~~~~~~
 
 The budgets below follow from the timing budget. The flow builds both trees with
-LVT buffers and estimates their wires on M5. Before the tree is built the RTL's
-clock gates become ICGx3 LVT cells, and the SRAM clock pins leave the clock net.
+SLVT buffers and estimates their wires on M5. Before the tree is built the RTL's
+clock gates become ICGx3 SLVT cells, and the SRAM clock pins leave the clock net.
+The tree builder inserts no dummy loads and clusters the clock gates by four
+within 60 um; a BUFx16f SLVT buffer beside the clk port, on the south edge,
+drives the 118 um trunk to the root. After the tree, delay buffers bring the
+early gated branches, the early leaves and early registers that hang on a net
+of the upper tree towards the 90th percentile of the latencies, and a capture
+register that then misses setup takes a delay buffer on its clock when its
+own paths and its hold keep 60 ps of slack (run cts-3).
 Each SRAM then takes its clock through a buffer of its own beside its clock pin.
 The buffer's input starts on the net one level above the address gate's leaf
 net and climbs the tree a level at a time until the macro leads every register
@@ -517,10 +524,12 @@ the macro 13 ps behind the earliest such register, since they sit on several
 gated branches. After the tree the scan chains are reordered by
 clock leaf net, which keeps most shift steps on one leaf and saves hold buffers.
 The last column gives the figures of run cts-2 (placement parasitics, latency
-as the mean of early and late arrival, as the clock-tree stage reports it) and
-of run release-2 (extracted, nominal latency without derates, as the layout
-figures script reports it, skew as the spread over every flop). The extracted
-figures of earlier runs were read without wire parasitics and are left out.
+as the mean of early and late arrival, as the clock-tree stage reports it), of
+run release-2 (release 1.0's LVT tree, dummy loads and default gate
+clustering) and of run release-3 (the tree above), both extracted, with
+nominal latency without derates as the layout figures script reports it, and
+skew as the spread over every flop. The extracted figures of earlier runs were
+read without wire parasitics and are left out.
 
 ========================================  ===============  ===========================  ========================
 item                                      budget           derived from                 measured
@@ -528,29 +537,33 @@ item                                      budget           derived from         
 clk insertion delay at SS                 at most 300 ps   30 ps of clock derate at     cts-2: mean 362 ps,
                                                            5% early plus 5% late        latest 423 ps;
                                                                                         release-2: latest
-                                                                                        445.5 ps (missed)
-clk skew between flops at SS              at most 40 ps    half of the 80 ps between    cts-2: 111 ps;
-                                                           680 ps and a 600 ps stage    release-2: 112.1 ps
+                                                                                        445.5 ps; release-3:
+                                                                                        latest 366.1 ps
                                                                                         (missed)
-port registers to mean arrival, SS, FF    at most 44 ps    the specification, 5% of     signoff-1: passed;
-                                                           the period                   signoff-4: 56.4 ps
-                                                                                        (missed); release-2:
-                                                                                        24.8 ps at SS (met)
+clk skew between flops at SS              at most 40 ps    half of the 80 ps between    cts-2: 111 ps;
+                                                           680 ps and a 600 ps stage    release-2: 112.1 ps;
+                                                                                        release-3: 50.4 ps
+                                                                                        (missed)
+port registers to mean arrival, SS, FF    at most 44 ps    the specification, 5% of     signoff-4: 56.4 ps
+                                                           the period                   (missed); release-2:
+                                                                                        24.8 ps; release-3:
+                                                                                        18.5 ps at SS (met)
 macro clock ahead of its pin registers    30 ps, at least  SRAM hold at FF              cts-2: -21 to +19 ps at
-                                          22 ps                                         SS; release-2: 35.3 ps
-                                                                                        at FF (met)
+                                          22 ps                                         SS; release-2: 35.3 ps;
+                                                                                        release-3: 42.1 ps at
+                                                                                        FF (met)
 cfg_clk                                   no tight budget  5 ns period, crossings       route-1: latest 99.9 ps
-                                                           timed without clock latency  at SS
-clk against cfg_clk in shift              half a period    lockup latch at the chain    route-1: 139.1 ps at SS
-                                                           junction
+                                                           timed without clock latency  at SS; release-3: mean
+                                                                                        317.1 ps at SS
+clk against cfg_clk in shift              half a period    lockup latch at the chain    route-1: 139.1 ps at SS;
+                                                           junction                     release-3: mean arrivals
+                                                                                        20.7 ps apart at SS
 ========================================  ===============  ===========================  ========================
 
-A tree of SLVT buffers and gates, with a buffer beside the clk port, no
-dummy loads and the gates clustered within 60 um, was built in runs cts-3
-and release-3: 366.1 ps of insertion and 50.4 ps of skew at SS on the
-extracted database of the second eco round, 56.85% utilization. Its abstract
-failed the hand-off check at cfg_rst_n, so it was not adopted; the flow above
-is release 1.0's.
+The insertion budget is missed by the depth of the deepest gated branch,
+u_envelope.snapshot_clk with 1,797 flops under four buffer levels, to which
+the tool balances every branch; sign-off timing passes with the real
+insertion and its derates.
 
 Power and grid
 --------------
@@ -641,11 +654,10 @@ LANES                      3, kept after the first synthesis (65,583 standard
 outline                    core 181.9 x 227.3 um (41,347 um2, aspect 1.25) in a
                            die of 186.2 x 231.7 um, from the routed area of
                            23,142 um2 at 56% (run route-1)
-routed timing              setup +5.70 ps at SS, hold +5.04 ps at FF, in
-                           the sign-off of run release-2
-clock tree budgets         measured in runs cts-2 and release-2, see section
-                           Clock tree
-sign-off                   full run in release-2: SIGNOFF PASS; the own misses
-                           (clk insertion and skew, utilization) in
-                           signoff/pending
+routed timing              setup +9.02 ps at SS, hold +4.90 ps at FF, in
+                           the sign-off of run release-3 (release 1.1)
+clock tree budgets         measured in runs cts-2, release-2 and release-3,
+                           see section Clock tree
+sign-off                   full run in release-3: SIGNOFF PASS; the own misses
+                           (clk insertion and skew) in signoff/pending
 =========================  ====================================================

@@ -250,11 +250,11 @@ ImageMagick's convert (half size, 128 colours).
      - 56.2% after the stage
      - `cts-3.rst <cts-3.rst>`_
    * - release-3
-     - 79afc03 from a clean checkout, then 55dfa8c from the eco stage (branch tree-slvt)
-     - to the hand-off views; abstract check failed (cfg_rst_n without access); with the pin clearance of 41753b7 (branch adopt) every hand-off check passed; sign-off not run, not adopted
-     - +9.0 (final stage)
+     - 79afc03 from a clean checkout, then 55dfa8c from the eco stage, 41753b7 from eco round 4; make signoff at 8d4c135 (branch adopt)
+     - make signoff in full: SIGNOFF PASS; released as 1.1
+     - +9.02
      - 0
-     - 0; hold +4.9 ps (final stage)
-     - see record
-     - 56.85% after eco round 2
+     - 0; hold +4.90 ps
+     - 83,612 placed; 23,506 um2 of cells, taps and macros
+     - 56.85%
      - `release-3.rst <release-3.rst>`_

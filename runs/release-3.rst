@@ -1,5 +1,5 @@
-release-3: the SLVT clock tree in a full build, not adopted
-===========================================================
+release-3: the SLVT clock tree in a full build, signed off as release 1.1
+=========================================================================
 
 Commit 79afc03 (the clock tree of run cts-3) was cloned into an empty folder
 at 04:45 and built with ``make final NUM_THREADS=8 ROUTE_THREADS=12``, then
@@ -7,7 +7,9 @@ at 04:45 and built with ``make final NUM_THREADS=8 ROUTE_THREADS=12``, then
 55dfa8c changed flow/eco.tcl, the checkout was fast-forwarded to it, and the
 same command went on from the eco stage (the route stage's database was
 kept, since its inputs had not changed). Both commits are kept on the branch
-tree-slvt; main went back to release 1.0's flow files (see the end).
+tree-slvt. Main first went back to release 1.0's flow files (Decision, below);
+a fourth eco round then gave the abstract access to every pin (Pin clearance),
+and the build was signed off with ``make signoff`` (Sign-off in full).
 
 The build ended with setup and hold met at the final stage and the
 utilization within its budget, but the hand-off abstract check failed, so the
@@ -214,10 +216,106 @@ Every hand-off check passed, the abstract's among them::
     PASS pin_access_pins 898 898
     PASS pin_access_unreachable 0 0
 
-Not run on this database before the session ended: the sign-off command
-(its views are not committed, so its rebuilt check would fail until they
-are), the scan-shift and reset simulations and ``make test-own-checks``. The
-layout figures on the final database (scripts/layout_figures.tcl):
-utilization 56.85% (pass), SLVT share 15.14% (pass), SRAM clock lead 42.1 ps
-at FF (pass), clk insertion 366.1 ps and skew 50.4 ps at SS (both missed).
-Adopting the branch needs those runs and its views committed.
+The layout figures on the final database (scripts/layout_figures.tcl), from
+the own checks of ``make signoff`` below: utilization 56.85%, SLVT share
+15.14%, SRAM clock lead 42.1 ps at FF, clk insertion 366.1 ps and skew
+50.4 ps at SS.
+
+Router faults by pass, all stages
+---------------------------------
+
+==============  =======  =====  =====  ===  ===  ===  ===
+stage           0        1      2      3    4    5    6
+==============  =======  =====  =====  ===  ===  ===  ===
+route           20,415   2,812  2,058  23   2    2    0
+eco round 1     20,539   2,922  2,199  82   2    2    0
+eco round 2     21,291   3,139  2,117  55   2    2    0
+eco round 3     21,291   3,139  2,117  55   2    2    0
+eco round 4     21,288   3,125  2,122  53   2    2    0
+==============  =======  =====  =====  ===  ===  ===  ===
+
+Sign-off in full
+----------------
+
+The hand-off text views of the build were committed in 8d4c135 (branch
+adopt), the checkout was moved to it, and ``make signoff NUM_THREADS=8
+ROUTE_THREADS=12 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record`` ran. Every stage
+was up to date (the stamps of all stages matched the content of their
+inputs), so it rebuilt the hand-off documents and manifest, ran the hand-off
+checks and their failing inputs, the sign-off command, the own checks and
+their failing inputs, and passed its gate: 2,329 s, 10.2 GB peak (the
+largest process). The sign-off command::
+
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    PASS  rebuilt      6 of 6 items passed, 0 s
+    PASS  bench        16 of 16 items passed, 52 s
+    PASS  design       14 of 14 items passed, 70 s
+    PASS  coverage     4 of 4 items passed, 117 s
+    PASS  mutants      2 of 2 items passed, 316 s
+    PASS  power        4 of 4 items passed, 636 s
+    PASS  electrical   13 of 13 items passed, 785 s
+    PASS  rtl          6 of 6 items passed, 786 s
+    PASS  slack        42 of 42 items passed, 786 s
+    PASS  gatesim      24 of 24 items passed, 910 s
+    PASS  drc          3 of 3 items passed, 994 s
+    PASS  clocks       16 of 16 items passed, 1226 s
+    PASS  ir           2 of 2 items passed, 1254 s
+    PASS  routing      6 of 6 items passed, 1410 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS eddy_dfs: 29 passed; not applicable: lock, frozen, antenna, levels, record
+
+(excerpt: size, structure, placement, crossings, grid, equiv, lvs, macros,
+parasitics, corners, exceptions, constrained, sdc, goals and faults passed
+as well). The checkout lay outside the repository's usual place, so the lock
+check had no lock beside it; the record check wrote runs/signoff.csv, which
+was committed in bf9ab6c. The release run (release-1.1.rst) judged the
+same build with both.
+
+==========================================  ==========================================
+item                                        release-3
+==========================================  ==========================================
+setup, func, SS                             +9.02 ps, u_envelope.lag[0] to
+                                            stage1_chain1[22]
+hold, func and shift, FF                    +4.90 ps, lag_sums[1550] to
+                                            u_envelope.snapshot[1550]
+hold, shift, SS                             +19.5 ps, scan_in[7] to
+                                            u_envelope.snapshot[961] (SI)
+clk port registers to mean arrival, SS      18.5 ps (at most 44.4)
+clock slew, TT                              50.3 ps (at most 60)
+static drop                                 VDD 2.34%, VSS 2.40%
+power at TT, workload                       72.8 mW
+placed cells                                83,612 with taps and macros, fillers
+                                            aside (final stage's cell report)
+wire                                        713,943 um, none above M7
+router faults, DRC markers judged           0, 0
+bench                                       11 cycles a tone, 3 lanes, 11,264 cycles
+                                            a symbol
+coverage                                    100% of lines, 99.36% of branches
+mutants                                     28 of 30, 19 of 20 in control
+==========================================  ==========================================
+
+The worst endpoints of the final stage and the sign-off's slack items are in
+release-3-paths.txt (scripts/path_excerpts.py).
+
+Own checks on the final database (``make own-checks`` and ``make
+test-own-checks`` in the same make signoff):
+
+=============================  ===========  ==============  ======
+figure                         release-3    budget          result
+=============================  ===========  ==============  ======
+scan chains                    854 to 855   within 1 flop   pass
+scan shift, all 16 chains      0 errors     0               pass
+reset simulation, unknowns     0 of 2,138   0               pass
+utilization                    56.85%       55.0 to 57.0%   pass
+SLVT share of cells            15.14%       at most 35%     pass
+shift offset between trees     20.7 ps      at most 5 ns    pass
+SRAM clock lead at FF          42.1 ps      at least 22 ps  pass
+clk insertion at SS            366.1 ps     at most 300 ps  miss
+clk skew over the flops, SS    50.4 ps      at most 40 ps   miss
+=============================  ===========  ==============  ======
+
+The two misses stand in signoff/pending. Each own check failed on its bad
+input (make test-own-checks: a broken chain, an unknown rpt_valid, tight
+limits and a database without a clock tree), and each hand-off check on its
+own (an abstract without rpt_valid, a wider outline, a fast model with the
+slow clock-to-output).

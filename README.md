@@ -8,61 +8,87 @@ One report a symbol leaves on the report stream. The block is one flat hard
 macro in the ASAP7 kit at 1.125 GHz (888.8 ps) on `clk`, with its registers on a
 200 MHz `cfg_clk`, and holds eight 256 x 128 SRAMs.
 
-![Routed layout, run release-2](runs/release-2.png)
+![Routed layout, run release-3](runs/release-3.png)
 
-The routed design is **signed off** from a clean checkout: in run release-2,
-`make signoff` built commit b9885f6's flow from an empty build folder to GDS
-and the hand-off views, and `signoff run signoff/eddy_dfs.toml` gave
-SIGNOFF PASS on its final database, in the func and shift modes, at three lanes,
-on the frozen outline, with no target changed. Three of the project's own
-budgets are missed on the same database and stand in signoff/pending: clk
-insertion delay (445.5 ps against 300), clk skew between flops (112.1 ps
-against 40) and utilization (57.33% against 56%). The same build passed `signoff run signoff/eddy_dfs.toml --release`, and
-commit ad79aa3 is released as **1.0** (tag v1.0, record runs/release-1.0.rst).
+The routed design is **signed off**: run release-3 built the flow of commit
+8d4c135 to GDS and the hand-off views (in three steps on one checkout, see
+"How release-3 was built"), and in its `make signoff` the command
+`signoff run signoff/eddy_dfs.toml` gave SIGNOFF PASS on the final database, in the func and shift modes, at three lanes, on the frozen outline,
+with no target changed. Two of the project's own budgets are missed on the
+same database and stand in signoff/pending: clk insertion delay (366.1 ps
+against 300) and clk skew between flops (50.4 ps against 40). Release 1.0
+(commit ad79aa3, tag v1.0, run release-2) stays as it was released; the
+build of release-3 is released as **1.1** (tag v1.1, record
+runs/release-1.1.rst).
 
 ## Targets and results
 
-Figures of the routed design come from run release-2 (a clean build of
-commit b9885f6, hand-off views committed in ad79aa3) and its sign-off run;
-the throughput figures come from the bench in that run.
+Figures of the routed design come from run release-3 (see "How release-3 was
+built" below) and its sign-off run at commit 8d4c135; the throughput figures
+come from the bench in that run.
 
 | item | target | measured | run |
 |---|---|---|---|
-| setup on clk at SS | 888.8 ps, slack at least 0 | +5.70 ps, no endpoint missing | release-2 |
-| hold, functional mode, FF | slack at least 0 | +5.04 ps (shift mode +5.04 ps at FF, +13.6 ps at SS) | release-2 |
-| hold, shift mode | slack at least 0 | passed (slack check, both modes) | release-2 |
-| tone slots (cycles a tone x lanes) | at most 33 | 11 x 3 = 33 | release-2, bench workload run |
-| sustained symbol interval | at most 15,300 cycles | 11,264 | release-2, bench workload run |
-| placed cells | about 50,000 | 78,919 with taps and 8 macros, fillers aside (66,284 standard cells at synthesis) | release-2 |
-| utilization (cells, taps and macros over the core, no fill) | 56% | 57.33% (missed) | release-2, own check |
-| SLVT share | at most 35% of cells | 11.91% | release-2, own check |
-| core outline | aspect at most 2:1, die at most 43,134 um2 | 181.9 x 227.3 um core in a 186.2 x 231.7 um die (43,133 um2), 1.25 | release-2 |
-| clk insertion delay at SS | at most 300 ps | 445.5 ps (missed) | release-2, own check |
-| clk skew between flops at SS | at most 40 ps | 112.1 ps (missed) | release-2, own check |
-| clk port registers to mean arrival | at most 44.4 ps (5% of the period) | passed (clocks check) | release-2 |
-| SRAM clock ahead of its pin registers at FF | at least 22 ps | 35.3 ps | release-2, own check |
-| static IR drop | at most 3% | VDD 2.32%, VSS 2.39%, with the plan's bump map | release-2 |
-| scan | 16 chains within one flop, shift through every chain | 16 chains of 854 to 855 flops (13,675 scan flops), pattern through all 16 on the final netlist | release-2, own check |
-| detailed route | no fault | 0 faults after 7 or 8 passes in the route stage and each eco round; no routing-rule, DRC or LVS marker | release-2 |
-| coverage | 90% of lines and branches | 100% of lines, 99.36% of branches | release-2 |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | release-2 |
+| setup on clk at SS | 888.8 ps, slack at least 0 | +9.02 ps, no endpoint missing | release-3 |
+| hold, functional mode, FF | slack at least 0 | +4.90 ps (shift mode +4.90 ps at FF, +19.5 ps at SS) | release-3 |
+| hold, shift mode | slack at least 0 | passed (slack check, both modes) | release-3 |
+| tone slots (cycles a tone x lanes) | at most 33 | 11 x 3 = 33 | release-3, bench workload run |
+| sustained symbol interval | at most 15,300 cycles | 11,264 | release-3, bench workload run |
+| placed cells | about 50,000 | 83,612 with taps and 8 macros, fillers aside (66,284 standard cells at synthesis) | release-3, final stage's cell report |
+| utilization (cells, taps and macros over the core, no fill) | 56% | 56.85% (within the own check's 55.0 to 57.0) | release-3, own check |
+| SLVT share | at most 35% of cells | 15.14% | release-3, own check |
+| core outline | aspect at most 2:1, die at most 43,134 um2 | 181.9 x 227.3 um core in a 186.2 x 231.7 um die (43,133 um2), 1.25 | release-3 |
+| clk insertion delay at SS | at most 300 ps | 366.1 ps (missed) | release-3, own check |
+| clk skew between flops at SS | at most 40 ps | 50.4 ps (missed) | release-3, own check |
+| clk port registers to mean arrival | at most 44.4 ps (5% of the period) | 18.5 ps at SS (clocks check) | release-3 |
+| clock slew at TT | at most 60 ps | 50.3 ps | release-3 |
+| SRAM clock ahead of its pin registers at FF | at least 22 ps | 42.1 ps | release-3, own check |
+| static IR drop | at most 3% | VDD 2.34%, VSS 2.40%, with the plan's bump map | release-3 |
+| scan | 16 chains within one flop, shift through every chain | 16 chains of 854 to 855 flops (13,675 scan flops), pattern through all 16 on the final netlist | release-3, own check |
+| detailed route | no fault | 0 faults after 7 passes in the route stage and each of four eco rounds; no routing-rule, DRC or LVS marker | release-3 |
+| coverage | 90% of lines and branches | 100% of lines, 99.36% of branches | release-3 |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | release-3 |
 
-The clock figures of earlier runs (route-5: insertion 293.0 ps, skew 86.1 ps,
+Release-2's figures (release 1.0: setup +5.70 ps, hold +5.04 ps, insertion
+445.5 ps, skew 112.1 ps, utilization 57.33%) are in runs/release-2.rst. The
+clock figures of earlier runs (route-5: insertion 293.0 ps, skew 86.1 ps,
 SRAM lead 45.4 ps) were read without wire parasitics by the own check, which
 extracted the layout but read the SPEF into no timing scene; they do not
 stand (runs/release-1.rst). Run records, report excerpts and pictures are in
-[runs/](runs/README.rst): the placement (runs/release-2-place.png), the routed
-design (above) and the global-route congestion map
-(runs/release-2-congestion.png) of run release-2, and the routed design and
-congestion map of the attempt release-3 (runs/release-3.png,
-runs/release-3-congestion.png).
+[runs/](runs/README.rst): the routed design (above), the global-route
+congestion map (runs/release-3-congestion.png), the worst setup and hold
+paths (runs/release-3-paths.txt) and the router's faults by pass
+(runs/release-3.rst) of run release-3, and the placement, routed design and
+congestion map of release-2 (runs/release-2-place.png, runs/release-2.png,
+runs/release-2-congestion.png). Release-3's placement (runs/release-3-place.png)
+is the same database as the one of commit ec4423f's flow (same sha256).
+
+### How release-3 was built
+
+Release-3 started from a clean checkout of commit 79afc03 (the SLVT clock
+tree) with `make final` and `make handoff`. Its checkout was then moved
+forward twice, and each time the build went on from the first stage whose
+inputs had changed: to 55dfa8c at the eco stage (the SPEF read again after
+the hold repair), and to 41753b7 at the fourth eco round (the pin clearance
+below), which also ran the final stage and the hand-off views. The hand-off
+text views were committed in 8d4c135, and `make signoff` on that checkout
+found every stage up to date (the stamps compare the content of each stage's
+inputs), then ran the sign-off command and the own checks. Every flow file of
+8d4c135 is the same as in 41753b7, so a clean checkout of 8d4c135 runs the
+same stages; such a clean build has not been run, and since the route stage
+does not repeat exactly, its figures would differ from release-3's.
 
 ## Sign-off
 
-`make signoff` in run release-2 ran `signoff run signoff/eddy_dfs.toml` on the
+`make signoff` in run release-3 ran `signoff run signoff/eddy_dfs.toml` on the
 final database in full, in both modes, at the one level: SIGNOFF PASS,
-31 checks passed. The block is flat, so flat timing across a hierarchy
+29 checks passed. The block is flat, so flat timing across a hierarchy
 has no second level to join. signoff/pending holds no row of the command.
+In that checkout, outside this repository's usual place, the lock check had
+no lock to compare and was not applicable; the record check wrote
+runs/signoff.csv (`SIGNOFF_FLAGS=--record`). The release run
+(`signoff run signoff/eddy_dfs.toml --release`, runs/release-1.1.rst) judged
+the same build with both.
 
 | check | result |
 |---|---|
@@ -70,14 +96,14 @@ has no second level to join. signoff/pending holds no row of the command.
 | rebuilt (LEF, three Liberty models, two SDC of handoff/) | passed |
 | gatesim (synthesized and final netlist, 24 runs) | passed |
 | size, equiv, structure, crossings, rtl | passed |
-| placement, macros, grid, power (72.4 mW at TT) | passed |
+| placement, macros, grid, power (72.8 mW at TT) | passed |
 | routing, drc, lvs | passed: no router fault, no judged DRC marker, no short or open |
 | antenna | not applicable: the kit has no antenna rules |
-| ir | passed: VDD 2.32%, VSS 2.39% |
+| ir | passed: VDD 2.34%, VSS 2.40% |
 | corners, parasitics, constrained, exceptions, sdc | passed |
-| slack | passed: setup +5.70 ps at SS, hold +5.04 ps at FF in both modes |
-| clocks, electrical | passed: clk port registers within 24.8 ps of the mean at SS, clock slew 47.2 ps at TT |
-| goals, faults, record | passed (record: figures within 2% of runs/signoff.csv) |
+| slack | passed: setup +9.02 ps at SS, hold +4.90 ps at FF in both modes |
+| clocks, electrical | passed: clk port registers within 18.5 ps of the mean at SS, clock slew 50.3 ps at TT |
+| goals, faults | passed |
 | frozen, levels | not applicable |
 
 The project's own checks (`make own-checks`, in flow/own_checks.mk) cover what
@@ -85,19 +111,20 @@ the command does not: a scan shift simulation through all 16 chains and a
 four-state reset simulation in Icarus on the final netlist, and utilization,
 SLVT share, clock insertion and skew, the shift offset between the trees and
 the SRAM clock lead on the final database. Each is seen to fail on a bad input
-(`make test-own-checks`, inputs in tests/cases/). On release-2 the scan shift through all 16 chains, the reset simulation, SLVT share (11.91%) and SRAM lead (35.3 ps at FF) pass.
-Clk insertion (445.5 ps against 300), clk skew (112.1 ps against 40) and
-utilization (57.33% against 56%) miss, and stand in signoff/pending under
-their figures' names.
+(`make test-own-checks`, inputs in tests/cases/). On release-3 the scan shift through all 16 chains,
+the reset simulation (no control output or scan output unknown in 2,138
+samples), utilization (56.85%), SLVT share (15.14%), the shift offset between
+the trees (20.7 ps at SS) and the SRAM lead (42.1 ps at FF) pass. Clk
+insertion (366.1 ps against 300) and clk skew (50.4 ps against 40) miss, and
+stand in signoff/pending under their figures' names.
 
 `make signoff` rebuilds everything from a clean checkout, builds the hand-off
 views (`make handoff`), runs the command and the own checks with their
 failing inputs, and fails unless the verdict is PASS or OPEN and every own
-miss is pending. Run release-2 did that (runs/release-2.rst), with two
-fast-forwards of its checkout that it records. The stages through the
-shift-mode hold step repeat exactly; the route stage does not (two builds
-from the same database gave different routed databases), so a rebuild is
-judged by the sign-off command, not by comparing databases.
+miss is pending. The stages through the shift-mode hold step repeat exactly;
+the route stage does not (two builds from the same database gave different
+routed databases), so a rebuild is judged by the sign-off command, not by
+comparing databases.
 
 ## Hand-off
 
@@ -107,10 +134,10 @@ netlist with and without physical-only cells, the SPEF, the func and shift
 SDC for the SoC, a Liberty timing model at SS, FF and TT (each corner in a
 session of its own), and the specification, interface specification,
 integration notes and model. The small text views (LEF, Liberty, SDC and the
-manifest) are committed in handoff/, from run release-2 (manifest at commit
-ad79aa3), and the rebuilt check compares them with a rebuild; the GDS,
+manifest) are committed in handoff/, from run release-3 (manifest written at
+commit 41753b7), and the rebuilt check compares them with a rebuild; the GDS,
 netlists and SPEF stay out of git, with their sha256 in the manifest and in
-the release record (runs/release-1.0.rst). `make handoff-update` copies a new
+the release record (runs/release-1.1.rst). `make handoff-update` copies a new
 build into handoff/. Since the route stage does not repeat exactly, a new
 build of the flow gives new Liberty figures, and its views must be committed
 before the rebuilt check can pass on it.
@@ -129,15 +156,16 @@ and names it in its commit.
 
 ## Closed and open
 
-Release 1.0 is commit ad79aa3 (tag v1.0): run release-2 built it from a clean
-checkout with `make signoff` (SIGNOFF PASS) and `signoff run --release`
-passed on that build. The release record, with the hand-off views' sha256,
-is runs/release-1.0.rst. The commits after it add records and bring the
-documents to release-2's figures. A rebuilt clock tree and an eco change
-were tried in runs cts-3 and release-3 (commits 79afc03 and 55dfa8c); the
-build's abstract failed the hand-off check, so both were reverted on main and
-stay on the branch tree-slvt. Main's flow, RTL, bench and constraint files
-are those of the release.
+Release 1.1 is the commit tagged v1.1, on the flow of branch adopt: run
+release-3 built it (see "How release-3 was built") with `make signoff`
+(SIGNOFF PASS). The release record, runs/release-1.1.rst, gives the
+`signoff run --release` of that build and the hand-off views' sha256.
+Release 1.0 is commit ad79aa3 (tag v1.0, run release-2, runs/release-1.0.rst).
+Against release 1.0 the flow builds its clock trees of SLVT cells with an
+entry buffer at the clk port and no dummy loads (run cts-3), reads the SPEF
+again after the eco stage's hold repair, and routes a fourth eco round with
+the layer above each boundary pin kept free; RTL, bench and constraints are
+unchanged.
 
 Closed:
 - Specification, interface specification, integration notes and design review
@@ -146,59 +174,52 @@ Closed:
 - RTL of every unit at full size, LANES = 3 (rtl/), frozen at commit fd782ce.
 - Self-checking top-level testbench (12 runs) and a four-state reset simulation (tb/).
 - Constraints for the functional and shift modes (constraints/).
-- Flow to GDS (flow/), with an eco stage of three rounds on the routed
+- Flow to GDS (flow/), with an eco stage of four rounds on the routed
   database (repair on extracted parasitics in one session, routing in
   another; hold repaired before slew and setup; the third round a useful-skew
-  step), built from a clean checkout in run release-2.
+  step; the fourth a reroute with the layer above every boundary pin kept
+  free, so that the abstract leaves a way into each pin), run in release-3.
 - Detailed routing, routing rules, DRC and LVS, setup, functional and
   shift-mode hold, slew, clk port-register skew, clock slew, static IR drop
-  with the plan's bump map and the rtl check (sign-off of release-2).
-- Hand-off views from release-2's final database (`make handoff`): abstract
-  LEF, netlists, SPEF, GDS, one-corner Liberty models at SS, FF and TT, SoC
-  SDC, with checks that fail on their bad inputs.
+  with the plan's bump map and the rtl check (sign-off of release-3).
+- Utilization: 56.85% against 56% (55.0 to 57.0 in the own check; release-3),
+  where release-2 had 57.33%.
+- Hand-off views from release-3's final database (`make handoff`): abstract
+  LEF with all 898 pins accessible, netlists, SPEF, GDS, one-corner Liberty
+  models at SS, FF and TT, SoC SDC, with checks that fail on their bad inputs.
+- The eco stop that release-1's and release-3's first builds met (RSZ-0074 in
+  the slew repair after the hold repair): after the hold repair every net gets
+  a placement estimate and the SPEF is read again, which took release-3
+  through every round (runs/release-3.rst).
 - Mutant survivors: the extra SRAM read is proved unreachable (sby), the
   timer's reset value is proved never read (k-induction, `make formal`), and
   the early load in the configuration crossing is killed by test=reset_config,
   which checks that a configuration reset discards a write that the compute
   side has not taken (runs/mutants-1.rst, runs/mutants-2.rst).
-- Global-route congestion map of the closing run (runs/release-2-congestion.png).
+- Global-route congestion map, routed layout and path excerpts of the closing
+  run (runs/release-3-congestion.png, runs/release-3.png,
+  runs/release-3-paths.txt).
 
 Open:
-- clk insertion delay at SS: 445.5 ps against the plan's 300 ps, and clk
-  skew between flops: 112.1 ps against 40 ps (own check, release-2). The
-  ungated flops on short leaves average about 373 ps and the gated branches'
-  flops reach 445 ps; the tree's balance steps judge on placement parasitics.
-  Sign-off timing passes with both. The third attempt (runs/cts-3.rst,
-  runs/release-3.rst: SLVT tree cells, an entry buffer at the clk port, no
-  dummy loads, tighter gate clusters, early registers on mixed nets delayed)
-  reached 366.1 ps and 50.4 ps on the extracted database of eco round 2; what
-  limits it is the depth under the largest gate (u_envelope.snapshot_clk,
-  1,797 flops, four buffer levels) that the tool balances every gated branch
-  to, and the hold slack of the early registers' D and SI pins, which left a
-  skew trim 1 of 292 early nets. It was not adopted (next item).
+- clk insertion delay at SS: 366.1 ps against the plan's 300 ps, and clk
+  skew between flops: 50.4 ps against 40 ps (own check, release-3; release-2
+  had 445.5 and 112.1 ps). Three trees were built (runs cts-1 and cts-2 with
+  route-5 and release-2, and cts-3 with release-3). What limits the third is
+  the depth under the largest gate (u_envelope.snapshot_clk, 1,797 flops,
+  four buffer levels), to which the tool balances every gated branch, and the
+  hold slack of the early registers' D and SI pins: a trim of the early
+  leaves could delay 1 of 292 early nets. The latest flops include lane 0's
+  total[36] to total[45], which the useful-skew step delays on purpose.
+  Sign-off timing passes with both figures.
 - The four clock and reset pins clk, rst_n, cfg_clk and cfg_rst_n lie within
-  0.3 um of each other on the south edge. Release-2's abstract passes the
-  hand-off check, but release-3's routing laid cfg_clk's wire on M6 along the
-  edge over its neighbours, and the abstract check then found no access to
-  cfg_rst_n (DRT-0073). The branch adopt (41753b7) adds a fourth eco round
-  that keeps the layer above every boundary pin free of wires during the
-  reroute; on release-3's build every hand-off check then passed (898 of 898
-  pins accessed), with setup +9.0 ps and hold +4.9 ps at the final stage and
-  utilization 56.85%. The sign-off command, the scan and reset simulations
-  and the own checks' failing inputs were not yet run on that database, so
-  the branch is not in main (runs/release-3.rst).
-- Utilization 57.33% against 56% (own check, release-2): the repair rounds'
-  hold, slew and balance buffers on the frozen outline (54% after placement).
-  Release-3's tree (no dummy loads, an x12f root cell) gave 56.85% after eco
-  round 2, not adopted.
-- The eco stage stopped in its second round on release-1's routed database
-  and in its first round on release-3's (RSZ-0074 in the slew repair after
-  the hold repair) while release-2's passed; the route stage does not repeat
-  exactly between builds, so another build can meet this stop
-  (runs/release-1.rst). A placement estimate for every net with the SPEF read
-  again after the hold repair took release-3 through all three rounds
-  (55dfa8c, branch tree-slvt, runs/release-3.rst); it is not in main's flow,
-  which release-2 signed off without it.
+  0.3 um of each other on the south edge. The fourth eco round keeps the
+  layer above every boundary pin free, which gave release-3's abstract access
+  to all 898 pins; spreading the four pins along the edge would remove the
+  cause, and is a floorplan change and a new build.
+- The route stage does not repeat exactly between builds from the same
+  database, so a rebuild gives new routed figures and new Liberty views.
+  Release-3 was built in three steps on one checkout (see above), not in one
+  clean run of the release commit.
 - The configuration crossing's held word has no reset: a second configuration
   reset within 40 cfg_clk cycles of power-up can pass an undefined word for
   one handshake, and a compute reset just before a configuration reset can let
@@ -208,6 +229,8 @@ Open:
   the sign-off command still counts 7 and 98 as survivors, since it does not
   read the project's proofs.
 - Registers that only assertions read are kept in silicon (18 flops).
+- The kit's SRAM has a typical timing view only, so timing through the macros
+  is an estimate, and its cells in the GDS are empty.
 
 ## Layout of the repository
 
@@ -241,17 +264,17 @@ It runs the model tests, the three formal checks (`make formal`), checks the vec
 `signoff run signoff/eddy_dfs.toml --only lock,design,bench,coverage,mutants`,
 builds the design through placement (`make flow-ci`, eight threads) with the
 floorplan check and its two failing inputs, and runs `signoff run --early` on
-the placed database. A clean checkout at commit 0c3560b with an empty HOME and a cleared
-environment took 9.3 minutes (557 s).
+the placed database. A clean checkout at commit 76b8f5c with an empty HOME and a cleared
+environment took 8.0 minutes (480 s).
 
 Single stages: `make synth`, `make floorplan`, `make pdn`, `make scan`,
 `make place`, `make cts`, `make shift-hold`, `make route`, `make eco` (the
-three repair rounds on the routed database) and `make final`, each into
+four rounds on the routed database) and `make final`, each into
 `build/eddy_dfs` (`BUILD_DIR`, `NUM_THREADS` and `ROUTE_THREADS` can be set).
 A stage reruns when the content of its inputs or its thread count changes.
 `make own-checks` and `make test-own-checks` run the own checks on the final
 database, and `make signoff` does everything.
 
-The figures above come from run release-2 (a clean build of commit b9885f6,
-its hand-off views committed in ad79aa3) and its sign-off run. Earlier runs
-and their commits are in runs/README.rst.
+The figures above come from run release-3 (built as described under "How
+release-3 was built", signed off at commit 8d4c135) and its sign-off run.
+Earlier runs and their commits are in runs/README.rst.
