@@ -2,7 +2,9 @@ Runs
 ====
 
 Every run that decided something about the design is listed here, with the
-commit of the files it ran from. Setup is at the slow corner (SS) and hold at
+commit of the files it ran from. The release records are release-1.0.rst
+(release 1.0, run release-2) and release-1.1.rst (release 1.1, run
+release-3). Setup is at the slow corner (SS) and hold at
 the fast corner (FF), with 5% derates early and late and the uncertainty of the
 functional constraints, at 888.8 ps. Clocks are ideal at placement and
 propagated from the clock-tree stage on. Parasitics are the stage's own:
@@ -258,3 +260,12 @@ ImageMagick's convert (half size, 128 colours).
      - 83,612 placed; 23,506 um2 of cells, taps and macros
      - 56.85%
      - `release-3.rst <release-3.rst>`_
+   * - release-4
+     - bf9ab6c from a clean checkout (release 1.1's flow files)
+     - make signoff in full; same databases as release-3 through the global route, detailed route diverged in pass 0
+     - see record
+     - see record
+     - see record
+     - see record
+     - see record
+     - `release-4.rst <release-4.rst>`_

@@ -87,8 +87,8 @@ has no second level to join. signoff/pending holds no row of the command.
 In that checkout, outside this repository's usual place, the lock check had
 no lock to compare and was not applicable; the record check wrote
 runs/signoff.csv (`SIGNOFF_FLAGS=--record`). The release run
-(`signoff run signoff/eddy_dfs.toml --release`, runs/release-1.1.rst) judged
-the same build with both.
+(`signoff run signoff/eddy_dfs.toml --release` at c378048, runs/release-1.1.rst)
+judged the same build with both: SIGNOFF PASS, 31 passed.
 
 | check | result |
 |---|---|
@@ -158,8 +158,10 @@ and names it in its commit.
 
 Release 1.1 is the commit tagged v1.1, on the flow of branch adopt: run
 release-3 built it (see "How release-3 was built") with `make signoff`
-(SIGNOFF PASS). The release record, runs/release-1.1.rst, gives the
-`signoff run --release` of that build and the hand-off views' sha256.
+(SIGNOFF PASS), and `signoff run signoff/eddy_dfs.toml --release` on that
+build from the release commit gave SIGNOFF PASS with the lock and record
+checks compared (31 passed). The release record, runs/release-1.1.rst,
+gives the hand-off views' sha256.
 Release 1.0 is commit ad79aa3 (tag v1.0, run release-2, runs/release-1.0.rst).
 Against release 1.0 the flow builds its clock trees of SLVT cells with an
 entry buffer at the clk port and no dummy loads (run cts-3), reads the SPEF
@@ -216,10 +218,14 @@ Open:
   layer above every boundary pin free, which gave release-3's abstract access
   to all 898 pins; spreading the four pins along the edge would remove the
   cause, and is a floorplan change and a new build.
-- The route stage does not repeat exactly between builds from the same
-  database, so a rebuild gives new routed figures and new Liberty views.
-  Release-3 was built in three steps on one checkout (see above), not in one
-  clean run of the release commit.
+- The route stage does not repeat exactly: a clean build of the release's
+  flow files (run release-4, bf9ab6c) gave the same databases as release-3
+  through the global route, but the detailed router at 12 threads parted
+  from release-3's in its first pass (20,405 faults against 20,415). A
+  rebuild therefore gives new routed figures and new Liberty views, and the
+  rebuilt check fails on it until its views are committed. Release-3 was
+  built in three steps on one checkout (see above), not in one clean run of
+  the release commit.
 - The configuration crossing's held word has no reset: a second configuration
   reset within 40 cfg_clk cycles of power-up can pass an undefined word for
   one handshake, and a compute reset just before a configuration reset can let
