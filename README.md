@@ -63,6 +63,29 @@ congestion map of release-2 (runs/release-2-place.png, runs/release-2.png,
 runs/release-2-congestion.png). Release-3's placement (runs/release-3-place.png)
 is the same database as the one of commit ec4423f's flow (same sha256).
 
+### Size
+
+The first estimate of about 50,000 cells was replaced by the first synthesis:
+with three lanes the planned size is about 65,000 synthesized and 80,000
+placed cells, and the design is neither padded nor cut to meet the first
+figure. The synthesis of release-3 (66,284 standard cells and 13,679
+flip-flops, the eight macros aside) splits over the units of the estimate as
+below (scripts/unit_sizes.py, the specification's section "Synthesized size by
+unit"); release-3 placed 83,612 cells with taps, macros and the tree, hold and
+repair buffers.
+
+| unit | planned | synthesized | registers |
+|---|---|---|---|
+| operand register file | 16,000 | 11,657 | 1,792 |
+| complex multiplier and subtract | 7,000 | 7,446 | 440 |
+| lag lanes (3) | 12,000 | 15,540 | 2,791 |
+| envelope unit | 6,000 | 9,413 | 2,763 |
+| energy accumulators | 2,500 | 3,634 | 331 |
+| SRAM control, pin registers and their hold cells | 4,500 | 4,627 | 2,357 |
+| mapper | 1,000 | 2,518 | 261 |
+| streams, symbol control, registers and crossings | 2,500 | 11,449 | 2,944 |
+| total | 51,500 | 66,284 | 13,679 |
+
 ### How release-3 was built
 
 Release-3 started from a clean checkout of commit 79afc03 (the SLVT clock
