@@ -1,4 +1,5 @@
-# Useful skew on the routed design, a third round after the two repair rounds
+# Setup repair and useful skew on the routed design, a third round after the
+# two repair rounds
 # In run route-5 the second round left one setup endpoint at -0.6 ps,
 # u_engine.g_lane[0].u_lane.imag_real[18]_reg/D, which repair_timing could
 # not mend at a setup margin of 15 ps: its path is a chain of SLVT adder
@@ -41,16 +42,37 @@ set skew_buffer BUFx4_ASAP7_75t_L
 set block [ord::get_db_block]
 set placed [dict create]
 foreach inst [$block getInsts] {
-  dict set placed [$inst getName] 1
+  dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
 global_route -start_incremental
+
+# Setup repair first, on the extracted parasitics. In run release-4 the
+# second round's repair ended at +16.1 ps, and its reroute left
+# u_envelope.stage1_chain1[5]_reg/D at -15.3 ps: the path crosses the
+# buffer tree of u_envelope.lag[0] (45 loads on one BUFx16f), whose
+# rerouted wire to place9954 took 71.5 ps with a 215 ps slew. The register
+# kept only 53.2 ps of launch slack, under skew_keep_ps, so useful skew
+# could not take it, and no round repaired on the new extraction. The
+# repair runs only on endpoints under skew_repair_margin_ps, round 1's
+# setup margin; the nets it changes get a placement estimate until they are
+# routed, as in eco.tcl, and the SPEF read again keeps every other net's
+# extracted wire.
+set skew_repair_margin_ps 8.0
+estimate_parasitics -placement
+foreach scene {slow fast} {
+  read_spef -corner $scene $result_dir/${eco_from}.spef
+}
+repair_timing -setup -setup_margin $skew_repair_margin_ps -skip_buffer_removal
 set skewed [delay_capture_clocks $skew_threshold_ps $skew_keep_ps $skew_buffer useful_skew]
 utl::info FLW 73 "$skewed registers clocked later by a delay buffer"
 
-# Legalize the new buffers alone
+# Legalize the new and resized cells alone
 foreach inst [$block getInsts] {
-  if {[dict exists $placed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $placed $name] && [dict get $placed $name] eq $now
+      && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
 }
