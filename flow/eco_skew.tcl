@@ -37,7 +37,7 @@ utl::redirectFileEnd
 # and of hold slack at its D pin, which the buffer's delay (about 20 ps at
 # SS) must not use up (delay_capture_clocks in common.tcl).
 set skew_threshold_ps 5.0
-set skew_keep_ps 60.0
+set skew_keep_ps 40.0
 set skew_buffer BUFx4_ASAP7_75t_L
 set block [ord::get_db_block]
 set placed [dict create]
@@ -47,25 +47,31 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# Setup repair first, on the extracted parasitics. In run release-4 the
-# second round's repair ended at +16.1 ps, and its reroute left
-# u_envelope.stage1_chain1[5]_reg/D at -15.3 ps: the path crosses the
+# Useful skew first, then a setup repair on the extracted parasitics. In
+# run release-4 the second round's repair ended at +16.1 ps, and its reroute
+# left u_envelope.stage1_chain1[5]_reg/D at -15.3 ps: the path crosses the
 # buffer tree of u_envelope.lag[0] (45 loads on one BUFx16f), whose
 # rerouted wire to place9954 took 71.5 ps with a 215 ps slew. The register
-# kept only 53.2 ps of launch slack, under skew_keep_ps, so useful skew
-# could not take it, and no round repaired on the new extraction. The
-# repair runs only on endpoints under skew_repair_margin_ps, round 1's
-# setup margin; the nets it changes get a placement estimate until they are
-# routed, as in eco.tcl, and the SPEF read again keeps every other net's
-# extracted wire.
+# kept 53.2 ps of launch and 81.8 ps of hold slack. In run release-5 a setup
+# repair alone (5 cells resized, one cloned, +8.2 ps on the estimate) came
+# back at -10.4 ps on the next endpoint of the same tree once routed: the
+# placement estimate of a changed net on that tree falls short of its route.
+# A delay buffer on the capture clock changes no data net, so it goes first.
+# The buffer delays the clock by about 20 ps at SS; skew_keep_ps leaves the
+# register at least 20 ps of launch and hold slack after it, over the
+# eco rounds' 8 to 15 ps setup margins (40 ps; release-3 and route-5 asked
+# 60 ps, which release-4's register missed). The repair then takes the
+# endpoints still under skew_repair_margin_ps, round 1's setup margin; the
+# nets it changes get a placement estimate until they are routed, as in
+# eco.tcl, and the SPEF read again keeps every other net's extracted wire.
+set skewed [delay_capture_clocks $skew_threshold_ps $skew_keep_ps $skew_buffer useful_skew]
+utl::info FLW 73 "$skewed registers clocked later by a delay buffer"
 set skew_repair_margin_ps 8.0
 estimate_parasitics -placement
 foreach scene {slow fast} {
   read_spef -corner $scene $result_dir/${eco_from}.spef
 }
 repair_timing -setup -setup_margin $skew_repair_margin_ps -skip_buffer_removal
-set skewed [delay_capture_clocks $skew_threshold_ps $skew_keep_ps $skew_buffer useful_skew]
-utl::info FLW 73 "$skewed registers clocked later by a delay buffer"
 
 # Legalize the new and resized cells alone
 foreach inst [$block getInsts] {
