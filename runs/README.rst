@@ -262,10 +262,28 @@ ImageMagick's convert (half size, 128 colours).
      - `release-3.rst <release-3.rst>`_
    * - release-4
      - bf9ab6c from a clean checkout (release 1.1's flow files)
-     - make signoff in full; same databases as release-3 through the global route, detailed route diverged in pass 0
-     - see record
-     - see record
-     - see record
-     - see record
-     - see record
+     - to the final stage and hand-off views; same databases as release-3 through the global route, detailed route diverged in pass 0; make signoff stopped before the sign-off command
+     - -15.2 (final stage, u_envelope.stage1_chain1[5])
+     - -15.2
+     - 0; hold +3.5 ps (final stage)
+     - 23,505 um2 of cells, taps and macros
+     - 56.85%
      - `release-4.rst <release-4.rst>`_
+   * - release-5
+     - 373a595, from eco round 3 of a copy of release-4's build
+     - eco round 3 with a setup repair; stopped in round 4
+     - -10.4 (after round 3's route)
+     - see record
+     - 0; hold +3.8 ps
+     - see record
+     - n/a
+     - `release-5.rst <release-5.rst>`_
+   * - release-6
+     - 6daec7d, from eco round 3 of a copy of release-4's build
+     - useful skew before the repair in round 3; to the final stage and hand-off views; sign-off in full not run
+     - +0.2 (final stage)
+     - 0
+     - 0; hold +3.3 ps (final stage)
+     - 23,505 um2 of cells, taps and macros
+     - see record
+     - `release-6.rst <release-6.rst>`_

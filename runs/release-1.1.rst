@@ -39,7 +39,10 @@ release-4, gave databases with the same sha256 as release-3's through the
 global route (5_place, 6_cts, 6_1_shift_hold, 7_1_global_route), and the
 same repair log at global route; its detailed router diverged in pass 0
 (20,405 faults against 20,415, the first difference at 80% of the pass), so
-its views will differ from the committed ones (release-4.rst).
+its views will differ from the committed ones. Its build went on to the
+final stage and ended with setup -15.2 ps (release-4.rst), so a clean build
+of this release's flow does not always close; main's later round-3 change
+took that build to +0.2 ps (release-6.rst).
 
 Exit criteria
 -------------

@@ -98,8 +98,9 @@ text views were committed in 8d4c135, and `make signoff` on that checkout
 found every stage up to date (the stamps compare the content of each stage's
 inputs), then ran the sign-off command and the own checks. Every flow file of
 8d4c135 is the same as in 41753b7, so a clean checkout of 8d4c135 runs the
-same stages; such a clean build has not been run, and since the route stage
-does not repeat exactly, its figures would differ from release-3's.
+same stages. Run release-4 built such a clean checkout (bf9ab6c, the same
+flow files): its detailed route parted from release-3's, and it ended with
+setup -15.2 ps at the final stage (see Open).
 
 ## Sign-off
 
@@ -192,6 +193,16 @@ again after the eco stage's hold repair, and routes a fourth eco round with
 the layer above each boundary pin kept free; RTL, bench and constraints are
 unchanged.
 
+Main's flow has moved on since the release in one file: eco round 3
+(flow/eco_skew.tcl) puts its useful-skew step ahead of a new setup repair on
+the extracted parasitics and keeps 40 ps of launch and hold slack instead of
+60 (6daec7d, runs release-5 and release-6). On a copy of release-4's build it
+took the final stage from -15.2 ps to +0.2 ps of setup, hold +3.3 ps, with
+every hand-off check passing (release-6). The sign-off command in full and
+the own checks have not been run on that build, so main's flow is not
+signed off; the committed hand-off views and every figure above are
+release-3's (release 1.1).
+
 Closed:
 - Specification, interface specification, integration notes and design review
   table, each review row naming its test or run and result (doc/).
@@ -226,6 +237,17 @@ Closed:
   runs/release-3-paths.txt).
 
 Open:
+- A clean build does not always close: run release-4, a clean checkout of
+  release 1.1's flow files, ended at -15.2 ps of setup at the final stage
+  (u_envelope.stage1_chain1[5]), since round 2's reroute lost some 31 ps on
+  nets of the buffer tree of u_envelope.lag[0] (45 loads on one BUFx16f, a
+  71.5 ps wire at a 215 ps slew) and round 3 could not delay the register's
+  clock. Main's round 3 (6daec7d) brought that build to +0.2 ps (release-6,
+  not signed off): the repair's placement estimate of a changed net on that
+  tree still falls 12 to 31 ps short of its route (release-4, -5, -6). The
+  cause sits in the placement-stage buffering of lag[0]'s fanout, and a fix
+  there (a fanout or wire-length limit in the repair at placement) needs a
+  new build from placement.
 - clk insertion delay at SS: 366.1 ps against the plan's 300 ps, and clk
   skew between flops: 50.4 ps against 40 ps (own check, release-3; release-2
   had 445.5 and 112.1 ps). Three trees were built (runs cts-1 and cts-2 with
