@@ -41,4 +41,17 @@ optimistic, and the round ends with 0.2 ps to spare, not its 8 ps margin.
 Not run: the sign-off command in full and the own checks. The session's
 time ran out before ``make signoff`` could follow; the views were not
 committed, so main's handoff/ still holds release-3's (release 1.1).
-``signoff run signoff/eddy_dfs.toml --only slack,clocks,electrical`` on this build was started at the end of the session; its result is not in this record.
+Part of the sign-off command ran on this build at the end of the session,
+from the repository at 3796d0e::
+
+    signoff run signoff/eddy_dfs.toml --only slack,clocks,electrical \
+      -D build=<release-6's build folder> -j 8
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        42 of 42 items passed, 340 s
+    PASS  clocks       16 of 16 items passed, 585 s
+    figures: period_ns=0.8888 setup_slack_ns=0.000226 hold_slack_ns=0.003332
+    SIGNOFF PARTIAL eddy_dfs (not signed off): 3 passed
+
+Every other check (routing, DRC, LVS, IR, gate-level simulation, rebuilt
+and the rest) and the own checks were not run on it.

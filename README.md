@@ -198,9 +198,10 @@ Main's flow has moved on since the release in one file: eco round 3
 the extracted parasitics and keeps 40 ps of launch and hold slack instead of
 60 (6daec7d, runs release-5 and release-6). On a copy of release-4's build it
 took the final stage from -15.2 ps to +0.2 ps of setup, hold +3.3 ps, with
-every hand-off check passing (release-6). The sign-off command in full and
-the own checks have not been run on that build, so main's flow is not
-signed off; the committed hand-off views and every figure above are
+every hand-off check passing, and the sign-off command's slack, clocks and
+electrical checks passed on it (setup +0.23 ps, hold +3.33 ps; release-6).
+The command's other checks and the own checks have not been run on that
+build, so main's flow is not signed off; the committed hand-off views and every figure above are
 release-3's (release 1.1).
 
 Closed:
