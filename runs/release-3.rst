@@ -246,7 +246,6 @@ checks and their failing inputs, the sign-off command, the own checks and
 their failing inputs, and passed its gate: 2,329 s, 10.2 GB peak (the
 largest process). The sign-off command::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     PASS  rebuilt      6 of 6 items passed, 0 s
     PASS  bench        16 of 16 items passed, 52 s
     PASS  design       14 of 14 items passed, 70 s

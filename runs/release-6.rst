@@ -47,7 +47,7 @@ from the repository at 3796d0e::
     signoff run signoff/eddy_dfs.toml --only slack,clocks,electrical \
       -D build=<release-6's build folder> -j 8
 
-    PASS  electrical   13 of 13 items passed
+    PASS  electrical   13 of 13 items passed, 340 s
     PASS  slack        42 of 42 items passed, 340 s
     PASS  clocks       16 of 16 items passed, 585 s
     figures: period_ns=0.8888 setup_slack_ns=0.000226 hold_slack_ns=0.003332
