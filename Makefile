@@ -37,7 +37,7 @@ place: $(BUILD_DIR)/5_place.odb
 cts: $(BUILD_DIR)/6_cts.odb
 shift-hold: $(BUILD_DIR)/6_1_shift_hold.odb
 route: $(BUILD_DIR)/7_route.odb
-eco: $(BUILD_DIR)/7_6_eco.odb
+eco: $(BUILD_DIR)/7_8_eco.odb
 final: $(BUILD_DIR)/6_final.odb
 
 # Input stamps
@@ -83,8 +83,8 @@ $(STAMP_DIR)/eco4_repair: $(BUILD_DIR)/7_5_eco.odb FORCE
 	$(call stamp,$(BUILD_DIR)/7_5_eco.odb flow/pin_clearance.tcl $(FLOW_COMMON))
 $(STAMP_DIR)/eco4: $(BUILD_DIR)/7_6_repaired.odb FORCE
 	$(call stamp,$(BUILD_DIR)/7_6_repaired.odb flow/eco_route.tcl flow/reports.tcl $(FLOW_COMMON),$(ROUTE_THREADS))
-$(STAMP_DIR)/final: $(BUILD_DIR)/7_6_eco.odb FORCE
-	$(call stamp,$(BUILD_DIR)/7_6_eco.odb flow/final.tcl flow/gds.py $(FLOW_COMMON))
+$(STAMP_DIR)/final: $(BUILD_DIR)/7_8_eco.odb FORCE
+	$(call stamp,$(BUILD_DIR)/7_8_eco.odb flow/final.tcl flow/gds.py $(FLOW_COMMON))
 
 # Stages
 
@@ -155,6 +155,50 @@ $(BUILD_DIR)/7_6_repaired.odb: $(STAMP_DIR)/eco4_repair
 $(BUILD_DIR)/7_6_eco.odb: $(STAMP_DIR)/eco4
 	$(call TIMED,eco4_route) env ECO_STAGE=7_6 NUM_THREADS=$(ROUTE_THREADS) openroad -no_init -exit \
 	  -threads $(ROUTE_THREADS) flow/eco_route.tcl 2>&1 | tee $(LOG_DIR)/7_6_eco.log
+
+# Closing rounds
+# Rounds five and six act only where the database before them misses setup
+# at SS or hold at FF on its own extracted parasitics, since the detailed
+# router does not repeat exactly (flow/eco_close.tcl decides and says why):
+# a setup miss gets round three's useful skew and setup repair, a hold miss
+# round two's repair, and a database that meets both passes on unchanged.
+# The pin clearances of round four stay in place until the final stage.
+# close_round: stage, round, database before it
+define close_round
+$$(STAMP_DIR)/eco$(2)_repair: $$(BUILD_DIR)/$(3).odb FORCE
+	$$(call stamp,$$(BUILD_DIR)/$(3).odb $$(BUILD_DIR)/$(3).spef flow/eco_close.tcl flow/eco_skew.tcl flow/eco.tcl flow/reports.tcl $$(FLOW_COMMON))
+$$(STAMP_DIR)/eco$(2): $$(BUILD_DIR)/$(1)_repaired.odb FORCE
+	$$(call stamp,$$(BUILD_DIR)/$(1)_repaired.odb $$(BUILD_DIR)/$(1)_action.txt flow/eco_route.tcl flow/reports.tcl $$(FLOW_COMMON),$$(ROUTE_THREADS))
+
+$$(BUILD_DIR)/$(1)_repaired.odb: $$(STAMP_DIR)/eco$(2)_repair
+	@mkdir -p $$(LOG_DIR) $$(REPORTS_DIR)
+	$$(call TIMED,eco$(2)_decision) env ECO_FROM=$(3) ECO_STAGE=$(1) $$(OPENROAD) flow/eco_close.tcl 2>&1 \
+	  | tee $$(LOG_DIR)/$(1)_decision.log
+	read action rest < $$(BUILD_DIR)/$(1)_action.txt; \
+	case "$$$$action" in \
+	  unchanged) cp $$(BUILD_DIR)/$(3).odb $$@ ;; \
+	  setup) $$(TIMED_eco$(2)_repair) env ECO_FROM=$(3) ECO_STAGE=$(1) $$(OPENROAD) flow/eco_skew.tcl 2>&1 \
+	    | tee $$(LOG_DIR)/$(1)_repaired.log ;; \
+	  hold) $$(TIMED_eco$(2)_repair) env ECO_FROM=$(3) ECO_STAGE=$(1) ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=12 \
+	    ECO_SLEW_MARGIN=20 $$(OPENROAD) flow/eco.tcl 2>&1 | tee $$(LOG_DIR)/$(1)_repaired.log ;; \
+	  *) echo "$(1)_action.txt names no action: $$$$action"; exit 1 ;; \
+	esac
+
+$$(BUILD_DIR)/$(1)_eco.odb: $$(STAMP_DIR)/eco$(2)
+	read action rest < $$(BUILD_DIR)/$(1)_action.txt; \
+	if [ "$$$$action" = unchanged ]; then \
+	  cp $$(BUILD_DIR)/$(3).odb $$@ && cp $$(BUILD_DIR)/$(3).spef $$(BUILD_DIR)/$(1)_eco.spef; \
+	else \
+	  $$(TIMED_eco$(2)_route) env ECO_STAGE=$(1) NUM_THREADS=$$(ROUTE_THREADS) openroad -no_init -exit \
+	    -threads $$(ROUTE_THREADS) flow/eco_route.tcl 2>&1 | tee $$(LOG_DIR)/$(1)_eco.log; \
+	fi
+endef
+TIMED_eco5_repair = $(call TIMED,eco5_repair)
+TIMED_eco5_route = $(call TIMED,eco5_route)
+TIMED_eco6_repair = $(call TIMED,eco6_repair)
+TIMED_eco6_route = $(call TIMED,eco6_route)
+$(eval $(call close_round,7_7,5,7_6_eco))
+$(eval $(call close_round,7_8,6,7_7_eco))
 
 # The final database, DEF, netlist and GDS come from one stage.
 $(BUILD_DIR)/6_final.odb: $(STAMP_DIR)/final
