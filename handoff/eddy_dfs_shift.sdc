@@ -1,6 +1,6 @@
 # eddy_dfs shift constraints, written by flow/handoff_sdc.tcl (write_sdc) from constraints/shift.sdc
-# mean arrival of clk at its registers: 322.7 ps at slow, 215.3 ps at fast
-# mean arrival of cfg_clk at its registers: 317.1 ps at slow, 195.3 ps at fast
+# mean arrival of clk at its registers: 323.5 ps at slow, 215.8 ps at fast
+# mean arrival of cfg_clk at its registers: 316.6 ps at slow, 195.0 ps at fast
 ###############################################################################
 # Created by write_sdc
 ###############################################################################
