@@ -279,11 +279,11 @@ ImageMagick's convert (half size, 128 colours).
      - n/a
      - `release-5.rst <release-5.rst>`_
    * - release-6
-     - 6daec7d, from eco round 3 of a copy of release-4's build
-     - useful skew before the repair in round 3; to the final stage and hand-off views; sign-off in full not run
-     - +0.2 (final stage)
+     - 6daec7d, from eco round 3 of a copy of release-4's build; 2017642 from eco round 5; make signoff at 12cd280
+     - useful skew before the repair in round 3; closing rounds 5 and 6 unchanged; make signoff in full: SIGNOFF PASS
+     - +0.23
      - 0
-     - 0; hold +3.3 ps (final stage)
-     - 23,505 um2 of cells, taps and macros
-     - see record
+     - 0; hold +3.33 ps
+     - 83,606 placed; 23,505 um2 of cells, taps and macros
+     - 56.85%
      - `release-6.rst <release-6.rst>`_

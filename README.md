@@ -8,70 +8,76 @@ One report a symbol leaves on the report stream. The block is one flat hard
 macro in the ASAP7 kit at 1.125 GHz (888.8 ps) on `clk`, with its registers on a
 200 MHz `cfg_clk`, and holds eight 256 x 128 SRAMs.
 
-![Routed layout, run release-3](runs/release-3.png)
+![Routed layout, run release-6](runs/release-6.png)
 
-The routed design is **signed off**: run release-3 built the flow of commit
-8d4c135 to GDS and the hand-off views (in three steps on one checkout, see
-"How release-3 was built"), and in its `make signoff` the command
-`signoff run signoff/eddy_dfs.toml` gave SIGNOFF PASS on the final database, in the func and shift modes, at three lanes, on the frozen outline,
-with no target changed. Two of the project's own budgets are missed on the
-same database and stand in signoff/pending: clk insertion delay (366.1 ps
-against 300) and clk skew between flops (50.4 ps against 40). Release 1.0
-(commit ad79aa3, tag v1.0, run release-2) stays as it was released; the
-build of release-3 is released as **1.1** (tag v1.1, record
-runs/release-1.1.rst).
+The routed design of main's flow is **signed off**: run release-6 built
+the flow files of commit 2017642 to GDS and the hand-off views (from an
+empty folder, in two folders, see "How release-6 was built"), and in its
+`make signoff` at commit 12cd280 the command `signoff run
+signoff/eddy_dfs.toml` gave SIGNOFF PASS on the final database, in the
+func and shift modes, at three lanes, on the frozen outline, with no target
+changed. Two of the project's own budgets are missed on the same database
+and stand in signoff/pending: clk insertion delay (368.1 ps against 300)
+and clk skew between flops (51.4 ps against 40). Release 1.0 (commit
+ad79aa3, tag v1.0, run release-2) and release 1.1 (commit c378048, tag
+v1.1, run release-3, record runs/release-1.1.rst) stay as they were
+released.
 
 ## Targets and results
 
-Figures of the routed design come from run release-3 (see "How release-3 was
-built" below) and its sign-off run at commit 8d4c135; the throughput figures
-come from the bench in that run.
+Figures of the routed design come from run release-6 (see "How release-6 was
+built" below) and its `make signoff` at commit 12cd280; the throughput
+figures come from the bench in that run.
 
 | item | target | measured | run |
 |---|---|---|---|
-| setup on clk at SS | 888.8 ps, slack at least 0 | +9.02 ps, no endpoint missing | release-3 |
-| hold, functional mode, FF | slack at least 0 | +4.90 ps (shift mode +4.90 ps at FF, +19.5 ps at SS) | release-3 |
-| hold, shift mode | slack at least 0 | passed (slack check, both modes) | release-3 |
-| tone slots (cycles a tone x lanes) | at most 33 | 11 x 3 = 33 | release-3, bench workload run |
-| sustained symbol interval | at most 15,300 cycles | 11,264 | release-3, bench workload run |
-| placed cells | about 50,000 | 83,612 with taps and 8 macros, fillers aside (66,284 standard cells at synthesis) | release-3, final stage's cell report |
-| utilization (cells, taps and macros over the core, no fill) | 56% | 56.85% (within the own check's 55.0 to 57.0) | release-3, own check |
-| SLVT share | at most 35% of cells | 15.14% | release-3, own check |
-| core outline | aspect at most 2:1, die at most 43,134 um2 | 181.9 x 227.3 um core in a 186.2 x 231.7 um die (43,133 um2), 1.25 | release-3 |
-| clk insertion delay at SS | at most 300 ps | 366.1 ps (missed) | release-3, own check |
-| clk skew between flops at SS | at most 40 ps | 50.4 ps (missed) | release-3, own check |
-| clk port registers to mean arrival | at most 44.4 ps (5% of the period) | 18.5 ps at SS (clocks check) | release-3 |
-| clock slew at TT | at most 60 ps | 50.3 ps | release-3 |
-| SRAM clock ahead of its pin registers at FF | at least 22 ps | 42.1 ps | release-3, own check |
-| static IR drop | at most 3% | VDD 2.34%, VSS 2.40%, with the plan's bump map | release-3 |
-| scan | 16 chains within one flop, shift through every chain | 16 chains of 854 to 855 flops (13,675 scan flops), pattern through all 16 on the final netlist | release-3, own check |
-| detailed route | no fault | 0 faults after 7 passes in the route stage and each of four eco rounds; no routing-rule, DRC or LVS marker | release-3 |
-| coverage | 90% of lines and branches | 100% of lines, 99.36% of branches | release-3 |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | release-3 |
+| setup on clk at SS | 888.8 ps, slack at least 0 | +0.23 ps, no endpoint missing | release-6 |
+| hold, functional mode, FF | slack at least 0 | +3.33 ps (shift mode +3.33 ps at FF, +18.9 ps at SS) | release-6 |
+| hold, shift mode | slack at least 0 | passed (slack check, both modes) | release-6 |
+| tone slots (cycles a tone x lanes) | at most 33 | 11 x 3 = 33 | release-6, bench workload run |
+| sustained symbol interval | at most 15,300 cycles | 11,264 | release-6, bench workload run |
+| placed cells | about 50,000 | 83,606 with taps and 8 macros, fillers aside (66,284 standard cells at synthesis) | release-6, final stage's cell report |
+| utilization (cells, taps and macros over the core, no fill) | 56% | 56.85% (within the own check's 55.0 to 57.0) | release-6, own check |
+| SLVT share | at most 35% of cells | 15.14% | release-6, own check |
+| core outline | aspect at most 2:1, die at most 43,134 um2 | 181.9 x 227.3 um core in a 186.2 x 231.7 um die (43,133 um2), 1.25 | release-6 |
+| clk insertion delay at SS | at most 300 ps | 368.1 ps (missed) | release-6, own check |
+| clk skew between flops at SS | at most 40 ps | 51.4 ps (missed) | release-6, own check |
+| clk port registers to mean arrival | at most 44.4 ps (5% of the period) | 18.7 ps at SS (clocks check) | release-6 |
+| clock slew at TT | at most 60 ps | 50.7 ps | release-6 |
+| SRAM clock ahead of its pin registers at FF | at least 22 ps | 42.1 ps | release-6, own check |
+| static IR drop | at most 3% | VDD 2.34%, VSS 2.40%, with the plan's bump map | release-6 |
+| scan | 16 chains within one flop, shift through every chain | 16 chains of 854 to 855 flops (13,675 scan flops), pattern through all 16 on the final netlist | release-6, own check |
+| detailed route | no fault | 0 faults after the route stage and each routed eco round (7 passes or fewer); no routing-rule, DRC or LVS marker | release-6 |
+| coverage | 90% of lines and branches | 100% of lines, 99.36% of branches | release-6 |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | release-6 |
 
-Release-2's figures (release 1.0: setup +5.70 ps, hold +5.04 ps, insertion
-445.5 ps, skew 112.1 ps, utilization 57.33%) are in runs/release-2.rst. The
-clock figures of earlier runs (route-5: insertion 293.0 ps, skew 86.1 ps,
-SRAM lead 45.4 ps) were read without wire parasitics by the own check, which
-extracted the layout but read the SPEF into no timing scene; they do not
-stand (runs/release-1.rst). Run records, report excerpts and pictures are in
-[runs/](runs/README.rst): the routed design (above), the global-route
-congestion map (runs/release-3-congestion.png), the worst setup and hold
-paths (runs/release-3-paths.txt) and the router's faults by pass
-(runs/release-3.rst) of run release-3, and the placement, routed design and
-congestion map of release-2 (runs/release-2-place.png, runs/release-2.png,
-runs/release-2-congestion.png). Release-3's placement (runs/release-3-place.png)
-is the same database as the one of commit ec4423f's flow (same sha256).
+Release-3's figures (release 1.1: setup +9.02 ps, hold +4.90 ps, insertion
+366.1 ps, skew 50.4 ps) are in runs/release-3.rst, and release-2's (release
+1.0: setup +5.70 ps, hold +5.04 ps, insertion 445.5 ps, skew 112.1 ps,
+utilization 57.33%) in runs/release-2.rst. The clock figures of earlier runs
+(route-5: insertion 293.0 ps, skew 86.1 ps, SRAM lead 45.4 ps) were read
+without wire parasitics by the own check, which extracted the layout but read
+the SPEF into no timing scene; they do not stand (runs/release-1.rst). Run
+records, report excerpts and pictures are in [runs/](runs/README.rst): the
+routed design of release-6 (above), its worst setup and hold paths
+(runs/release-6-paths.txt) and its router faults by pass
+(runs/release-4.rst and runs/release-6.rst). Release-6's placement and
+global route are release-3's: the databases of the clock-tree stage, the
+shift-mode hold step and the first global route have the same sha256 in
+both builds, as has the placement database of release-4, the folder that
+release-6 continued. The placement picture (runs/release-3-place.png) and
+the global-route congestion map (runs/release-3-congestion.png) of
+release-3 are therefore those of release-6 too.
 
 ### Size
 
 The first estimate of about 50,000 cells was replaced by the first synthesis:
 with three lanes the planned size is about 65,000 synthesized and 80,000
 placed cells, and the design is neither padded nor cut to meet the first
-figure. The synthesis of release-3 (66,284 standard cells and 13,679
-flip-flops, the eight macros aside) splits over the units of the estimate as
+figure. The synthesis (66,284 standard cells and 13,679 flip-flops, the
+eight macros aside; the same netlist, by sha256, in releases 3 and 6) splits over the units of the estimate as
 below (scripts/unit_sizes.py, the specification's section "Synthesized size by
-unit"); release-3 placed 83,612 cells with taps, macros and the tree, hold and
+unit"); release-6 placed 83,606 cells with taps, macros and the tree, hold and
 repair buffers.
 
 | unit | planned | synthesized | registers |
@@ -86,37 +92,39 @@ repair buffers.
 | streams, symbol control, registers and crossings | 2,500 | 11,449 | 2,944 |
 | total | 51,500 | 66,284 | 13,679 |
 
-### How release-3 was built
+### How release-6 was built
 
-Release-3 started from a clean checkout of commit 79afc03 (the SLVT clock
-tree) with `make final` and `make handoff`. Its checkout was then moved
-forward twice, and each time the build went on from the first stage whose
-inputs had changed: to 55dfa8c at the eco stage (the SPEF read again after
-the hold repair), and to 41753b7 at the fourth eco round (the pin clearance
-below), which also ran the final stage and the hand-off views. The hand-off
-text views were committed in 8d4c135, and `make signoff` on that checkout
-found every stage up to date (the stamps compare the content of each stage's
-inputs), then ran the sign-off command and the own checks. Every flow file of
-8d4c135 is the same as in 41753b7, so a clean checkout of 8d4c135 runs the
-same stages. Run release-4 built such a clean checkout (bf9ab6c, the same
-flow files): its detailed route parted from release-3's, and it ended with
-setup -15.2 ps at the final stage (see Open).
+Run release-4 built a clean checkout of bf9ab6c (release 1.1's flow files)
+from an empty folder with `make signoff NUM_THREADS=8 ROUTE_THREADS=12`
+and ended at -15.2 ps of setup (runs/release-4.rst). Every flow file that
+its stages up to eco round 2 read is the same in main's flow. A checkout of
+6daec7d (eco round 3 with useful skew ahead of a setup repair) took a copy
+of that folder, whose stamps matched up to round 2, and ran `make final`
+and `make handoff` from round 3: run release-6 (runs/release-6.rst). The
+checkout then went to 2017642, which adds two closing eco rounds that act
+only where the database before them misses setup or hold: both found
++0.23 ps and +3.33 ps and passed the database on unchanged, and the final
+stage ran again, since it now reads round 6's database. The hand-off text
+views of that build were committed in 12cd280, and `make signoff` on that
+checkout found every stage up to date, then ran the sign-off command with
+`SIGNOFF_FLAGS=--record` and the own checks (2,829 s, 9.9 GB at most).
+The stages of release-6 therefore read the same flow files as a clean
+checkout of 12cd280 would; the route stage's routes are release-4's own
+(see Open on the router's repeatability).
 
 ## Sign-off
 
-`make signoff` in run release-3 ran `signoff run signoff/eddy_dfs.toml` on the
+`make signoff` in run release-6 ran `signoff run signoff/eddy_dfs.toml` on the
 final database in full, in both modes, at the one level: SIGNOFF PASS,
 29 checks passed. The block is flat, so flat timing across a hierarchy
 has no second level to join. signoff/pending holds no row of the command.
 In that checkout, outside this repository's usual place, the lock check had
 no lock to compare and was not applicable; the record check wrote
-runs/signoff.csv (`SIGNOFF_FLAGS=--record`). The release run
-(`signoff run signoff/eddy_dfs.toml --release` at c378048, runs/release-1.1.rst)
-judged the same build with both: SIGNOFF PASS, 31 passed.
+runs/signoff.csv (`SIGNOFF_FLAGS=--record`).
 
 | check | result |
 |---|---|
-| lock, design, bench, coverage, mutants | passed (bench 16 items, 11 cycles a tone at 3 lanes; mutants 28 of 30, 19 of 20 in control) |
+| lock, design, bench, coverage, mutants | passed (lock not applicable, see above; bench 16 items, 11 cycles a tone at 3 lanes; mutants 28 of 30, 19 of 20 in control) |
 | rebuilt (LEF, three Liberty models, two SDC of handoff/) | passed |
 | gatesim (synthesized and final netlist, 24 runs) | passed |
 | size, equiv, structure, crossings, rtl | passed |
@@ -125,30 +133,37 @@ judged the same build with both: SIGNOFF PASS, 31 passed.
 | antenna | not applicable: the kit has no antenna rules |
 | ir | passed: VDD 2.34%, VSS 2.40% |
 | corners, parasitics, constrained, exceptions, sdc | passed |
-| slack | passed: setup +9.02 ps at SS, hold +4.90 ps at FF in both modes |
-| clocks, electrical | passed: clk port registers within 18.5 ps of the mean at SS, clock slew 50.3 ps at TT |
+| slack | passed: setup +0.23 ps at SS, hold +3.33 ps at FF in both modes |
+| clocks, electrical | passed: clk port registers within 18.7 ps of the mean at SS, clock slew 50.7 ps at TT |
 | goals, faults | passed |
 | frozen, levels | not applicable |
+
+The setup slack of +0.23 ps is thin: the eco rounds repair with an 8 to
+15 ps margin on their estimates, and the reroute took most of it (see Open).
 
 The project's own checks (`make own-checks`, in flow/own_checks.mk) cover what
 the command does not: a scan shift simulation through all 16 chains and a
 four-state reset simulation in Icarus on the final netlist, and utilization,
 SLVT share, clock insertion and skew, the shift offset between the trees and
 the SRAM clock lead on the final database. Each is seen to fail on a bad input
-(`make test-own-checks`, inputs in tests/cases/). On release-3 the scan shift through all 16 chains,
+(`make test-own-checks`, inputs in tests/cases/). On release-6 the scan shift through all 16 chains,
 the reset simulation (no control output or scan output unknown in 2,138
 samples), utilization (56.85%), SLVT share (15.14%), the shift offset between
-the trees (20.7 ps at SS) and the SRAM lead (42.1 ps at FF) pass. Clk
-insertion (366.1 ps against 300) and clk skew (50.4 ps against 40) miss, and
+the trees (22.6 ps at SS) and the SRAM lead (42.1 ps at FF) pass. Clk
+insertion (368.1 ps against 300) and clk skew (51.4 ps against 40) miss, and
 stand in signoff/pending under their figures' names.
 
 `make signoff` rebuilds everything from a clean checkout, builds the hand-off
 views (`make handoff`), runs the command and the own checks with their
 failing inputs, and fails unless the verdict is PASS or OPEN and every own
-miss is pending. The stages through the shift-mode hold step repeat exactly;
-the route stage does not (two builds from the same database gave different
+miss is pending. The databases of the clock-tree stage, the shift-mode hold
+step and the first global route repeat exactly (same sha256 in releases 3, 4
+and 7; release-7's placement database differs from release-4's in its
+sha256, although the clock-tree stage built from it is the same); the
+detailed router does not (builds from the same database gave different
 routed databases), so a rebuild is judged by the sign-off command, not by
-comparing databases.
+comparing databases, and its hand-off views must be committed before the
+rebuilt check passes on it.
 
 ## Hand-off
 
@@ -158,10 +173,9 @@ netlist with and without physical-only cells, the SPEF, the func and shift
 SDC for the SoC, a Liberty timing model at SS, FF and TT (each corner in a
 session of its own), and the specification, interface specification,
 integration notes and model. The small text views (LEF, Liberty, SDC and the
-manifest) are committed in handoff/, from run release-3 (manifest written at
-commit 41753b7), and the rebuilt check compares them with a rebuild; the GDS,
-netlists and SPEF stay out of git, with their sha256 in the manifest and in
-the release record (runs/release-1.1.rst). `make handoff-update` copies a new
+manifest) are committed in handoff/, from run release-6 (manifest written at
+commit 2017642), and the rebuilt check compares them with a rebuild; the GDS,
+netlists and SPEF stay out of git, with their sha256 in the manifest. `make handoff-update` copies a new
 build into handoff/. Since the route stage does not repeat exactly, a new
 build of the flow gives new Liberty figures, and its views must be committed
 before the rebuilt check can pass on it.
@@ -180,29 +194,16 @@ and names it in its commit.
 
 ## Closed and open
 
-Release 1.1 is the commit tagged v1.1, on the flow of branch adopt: run
-release-3 built it (see "How release-3 was built") with `make signoff`
-(SIGNOFF PASS), and `signoff run signoff/eddy_dfs.toml --release` on that
-build from the release commit gave SIGNOFF PASS with the lock and record
-checks compared (31 passed). The release record, runs/release-1.1.rst,
-gives the hand-off views' sha256.
-Release 1.0 is commit ad79aa3 (tag v1.0, run release-2, runs/release-1.0.rst).
-Against release 1.0 the flow builds its clock trees of SLVT cells with an
-entry buffer at the clk port and no dummy loads (run cts-3), reads the SPEF
-again after the eco stage's hold repair, and routes a fourth eco round with
-the layer above each boundary pin kept free; RTL, bench and constraints are
-unchanged.
-
-Main's flow has moved on since the release in one file: eco round 3
-(flow/eco_skew.tcl) puts its useful-skew step ahead of a new setup repair on
-the extracted parasitics and keeps 40 ps of launch and hold slack instead of
-60 (6daec7d, runs release-5 and release-6). On a copy of release-4's build it
-took the final stage from -15.2 ps to +0.2 ps of setup, hold +3.3 ps, with
-every hand-off check passing, and the sign-off command's slack, clocks and
-electrical checks passed on it (setup +0.23 ps, hold +3.33 ps; release-6).
-The command's other checks and the own checks have not been run on that
-build, so main's flow is not signed off; the committed hand-off views and every figure above are
-release-3's (release 1.1).
+Main's flow is signed off on run release-6 (see above): `make signoff` at
+12cd280 gave SIGNOFF PASS and every own check passes or stands in
+signoff/pending. Release 1.1 is the commit tagged v1.1 (c378048, run
+release-3, record runs/release-1.1.rst), release 1.0 the commit tagged v1.0
+(ad79aa3, run release-2, runs/release-1.0.rst); neither moved. Against
+release 1.1, main's flow puts eco round 3's useful-skew step ahead of a
+setup repair on the extracted parasitics (keeping 40 ps of launch and hold
+slack instead of 60), and adds two closing eco rounds (flow/eco_close.tcl)
+that repair and reroute only a database that misses setup at SS or hold at
+FF on its own extraction; RTL, bench and constraints are unchanged.
 
 Closed:
 - Specification, interface specification, integration notes and design review
@@ -211,17 +212,19 @@ Closed:
 - RTL of every unit at full size, LANES = 3 (rtl/), frozen at commit fd782ce.
 - Self-checking top-level testbench (12 runs) and a four-state reset simulation (tb/).
 - Constraints for the functional and shift modes (constraints/).
-- Flow to GDS (flow/), with an eco stage of four rounds on the routed
+- Flow to GDS (flow/), with an eco stage of up to six rounds on the routed
   database (repair on extracted parasitics in one session, routing in
-  another; hold repaired before slew and setup; the third round a useful-skew
-  step; the fourth a reroute with the layer above every boundary pin kept
-  free, so that the abstract leaves a way into each pin), run in release-3.
+  another; hold repaired before slew and setup; the third round useful skew
+  and a setup repair; the fourth a reroute with the layer above every
+  boundary pin kept free, so that the abstract leaves a way into each pin;
+  the fifth and sixth only where the database before them misses), run in
+  release-6.
 - Detailed routing, routing rules, DRC and LVS, setup, functional and
   shift-mode hold, slew, clk port-register skew, clock slew, static IR drop
-  with the plan's bump map and the rtl check (sign-off of release-3).
-- Utilization: 56.85% against 56% (55.0 to 57.0 in the own check; release-3),
+  with the plan's bump map and the rtl check (sign-off of release-6).
+- Utilization: 56.85% against 56% (55.0 to 57.0 in the own check; release-6),
   where release-2 had 57.33%.
-- Hand-off views from release-3's final database (`make handoff`): abstract
+- Hand-off views from release-6's final database (`make handoff`): abstract
   LEF with all 898 pins accessible, netlists, SPEF, GDS, one-corner Liberty
   models at SS, FF and TT, SoC SDC, with checks that fail on their bad inputs.
 - The eco stop that release-1's and release-3's first builds met (RSZ-0074 in
@@ -233,25 +236,26 @@ Closed:
   the early load in the configuration crossing is killed by test=reset_config,
   which checks that a configuration reset discards a write that the compute
   side has not taken (runs/mutants-1.rst, runs/mutants-2.rst).
-- Global-route congestion map, routed layout and path excerpts of the closing
-  run (runs/release-3-congestion.png, runs/release-3.png,
-  runs/release-3-paths.txt).
+- Global-route congestion map, placement, routed layout and path excerpts of
+  the signed-off run (runs/release-3-congestion.png and
+  runs/release-3-place.png, whose databases release-6 shares,
+  runs/release-6.png, runs/release-6-paths.txt).
 
 Open:
-- A clean build does not always close: run release-4, a clean checkout of
-  release 1.1's flow files, ended at -15.2 ps of setup at the final stage
-  (u_envelope.stage1_chain1[5]), since round 2's reroute lost some 31 ps on
-  nets of the buffer tree of u_envelope.lag[0] (45 loads on one BUFx16f, a
-  71.5 ps wire at a 215 ps slew) and round 3 could not delay the register's
-  clock. Main's round 3 (6daec7d) brought that build to +0.2 ps (release-6,
-  not signed off): the repair's placement estimate of a changed net on that
-  tree still falls 12 to 31 ps short of its route (release-4, -5, -6). The
-  cause sits in the placement-stage buffering of lag[0]'s fanout, and a fix
-  there (a fanout or wire-length limit in the repair at placement) needs a
-  new build from placement.
-- clk insertion delay at SS: 366.1 ps against the plan's 300 ps, and clk
-  skew between flops: 50.4 ps against 40 ps (own check, release-3; release-2
-  had 445.5 and 112.1 ps). Three trees were built (runs cts-1 and cts-2 with
+- Setup closes with little margin and a clean build does not always close
+  in four eco rounds: run release-4, a clean checkout of release 1.1's flow
+  files, ended at -15.2 ps of setup (u_envelope.stage1_chain1[5]), since
+  round 2's reroute lost some 31 ps on nets of the buffer tree of
+  u_envelope.lag[0] (45 loads on one BUFx16f, a 71.5 ps wire at a 215 ps
+  slew). Main's round 3 brought that build to +0.23 ps (release-6, signed
+  off), and the closing rounds 5 and 6 now repair and reroute a database
+  that still misses. The cause stays: the repair's placement estimate of a
+  changed net on that tree falls 12 to 31 ps short of its route (release-4,
+  -5, -6), and a fix at its source (a fanout or wire-length limit in the
+  repair at placement) needs a new build from placement.
+- clk insertion delay at SS: 368.1 ps against the plan's 300 ps, and clk
+  skew between flops: 51.4 ps against 40 ps (own check, release-6; release-3
+  had 366.1 and 50.4 ps, release-2 445.5 and 112.1 ps). Three trees were built (runs cts-1 and cts-2 with
   route-5 and release-2, and cts-3 with release-3). What limits the third is
   the depth under the largest gate (u_envelope.snapshot_clk, 1,797 flops,
   four buffer levels), to which the tool balances every gated branch, and the
@@ -263,15 +267,15 @@ Open:
   0.3 um of each other on the south edge. The fourth eco round keeps the
   layer above every boundary pin free, which gave release-3's abstract access
   to all 898 pins; spreading the four pins along the edge would remove the
-  cause, and is a floorplan change and a new build.
+  cause, and is a floorplan change and a new build (release-6's abstract
+  check also found all 898 pins accessible).
 - The route stage does not repeat exactly: a clean build of the release's
   flow files (run release-4, bf9ab6c) gave the same databases as release-3
   through the global route, but the detailed router at 12 threads parted
   from release-3's in its first pass (20,405 faults against 20,415). A
   rebuild therefore gives new routed figures and new Liberty views, and the
-  rebuilt check fails on it until its views are committed. Release-3 was
-  built in three steps on one checkout (see above), not in one clean run of
-  the release commit.
+  rebuilt check fails on it until its views are committed. Neither release-3
+  nor release-6 was built in one run of one checkout (see above).
 - The configuration crossing's held word has no reset: a second configuration
   reset within 40 cfg_clk cycles of power-up can pass an undefined word for
   one handshake, and a compute reset just before a configuration reset can let
@@ -321,12 +325,13 @@ environment took 8.0 minutes (480 s).
 
 Single stages: `make synth`, `make floorplan`, `make pdn`, `make scan`,
 `make place`, `make cts`, `make shift-hold`, `make route`, `make eco` (the
-four rounds on the routed database) and `make final`, each into
+four rounds on the routed database and the two closing rounds, which copy
+a database that meets setup and hold) and `make final`, each into
 `build/eddy_dfs` (`BUILD_DIR`, `NUM_THREADS` and `ROUTE_THREADS` can be set).
 A stage reruns when the content of its inputs or its thread count changes.
 `make own-checks` and `make test-own-checks` run the own checks on the final
 database, and `make signoff` does everything.
 
-The figures above come from run release-3 (built as described under "How
-release-3 was built", signed off at commit 8d4c135) and its sign-off run.
+The figures above come from run release-6 (built as described under "How
+release-6 was built", signed off at commit 12cd280) and its sign-off run.
 Earlier runs and their commits are in runs/README.rst.
