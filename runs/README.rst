@@ -287,3 +287,12 @@ ImageMagick's convert (half size, 128 colours).
      - 83,606 placed; 23,505 um2 of cells, taps and macros
      - 56.85%
      - `release-6.rst <release-6.rst>`_
+   * - release-7
+     - e100c43 from a clean checkout to the route stage, then 12cd280 from eco round 1 in the same folder; make signoff at d227344
+     - build from an empty folder; closing rounds 5 and 6 unchanged; make signoff in full: SIGNOFF PASS
+     - +9.73
+     - 0
+     - 0; hold +2.01 ps
+     - 83,585 placed; 23,503 um2 of cells, taps and macros
+     - 56.84%
+     - `release-7.rst <release-7.rst>`_
