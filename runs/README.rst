@@ -3,8 +3,8 @@ Runs
 
 Every run that decided something about the design is listed here, with the
 commit of the files it ran from. The release records are release-1.0.rst
-(release 1.0, run release-2) and release-1.1.rst (release 1.1, run
-release-3). Setup is at the slow corner (SS) and hold at
+(release 1.0, run release-2), release-1.1.rst (release 1.1, run
+release-3) and release-1.2.rst (release 1.2, run release-7). Setup is at the slow corner (SS) and hold at
 the fast corner (FF), with 5% derates early and late and the uncertainty of the
 functional constraints, at 888.8 ps. Clocks are ideal at placement and
 propagated from the clock-tree stage on. Parasitics are the stage's own:

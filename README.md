@@ -20,9 +20,10 @@ missed on the same database and stand in signoff/pending: clk insertion
 delay (366.3 ps against 300) and clk skew between flops (50.7 ps against
 40). Run release-6, an earlier build of the same flow files that continued
 release-4's folder, was signed off too (setup +0.23 ps, runs/release-6.rst).
-Release 1.0 (commit ad79aa3, tag v1.0, run release-2) and release 1.1
-(commit c378048, tag v1.1, run release-3, record runs/release-1.1.rst) stay
-as they were released.
+The build is released as **1.2** (commit eacd3a4, tag v1.2, record
+runs/release-1.2.rst). Release 1.0 (commit ad79aa3, tag v1.0, run
+release-2) and release 1.1 (commit c378048, tag v1.1, run release-3, record
+runs/release-1.1.rst) stay as they were released.
 
 ## Targets and results
 
@@ -202,7 +203,11 @@ and names it in its commit.
 
 Main's flow is signed off on run release-7, a build from an empty folder
 (see above): `make signoff` at d227344 gave SIGNOFF PASS and every own check
-passes or stands in signoff/pending. Release 1.1 is the commit tagged v1.1 (c378048, run
+passes or stands in signoff/pending. That build is released as **1.2**:
+commit eacd3a4 (tag v1.2), where `signoff run signoff/eddy_dfs.toml
+--release` on release-7's build gave SIGNOFF PASS with the lock and record
+checks compared (31 passed); the release record, runs/release-1.2.rst, gives
+the hand-off views' sha256. Release 1.1 is the commit tagged v1.1 (c378048, run
 release-3, record runs/release-1.1.rst), release 1.0 the commit tagged v1.0
 (ad79aa3, run release-2, runs/release-1.0.rst); neither moved. Against
 release 1.1, main's flow puts eco round 3's useful-skew step ahead of a
