@@ -564,7 +564,11 @@ clk against cfg_clk in shift              half a period    lockup latch at the c
 The insertion budget is missed by the depth of the deepest gated branch,
 u_envelope.snapshot_clk with 1,797 flops under four buffer levels, to which
 the tool balances every branch; sign-off timing passes with the real
-insertion and its derates.
+insertion and its derates. Cloning the clock gates for each group of their
+registers within 60 um (run cts-4) took 25 ps off the latest flop and 10 ps
+off the spread at the tree stage, but its 307 um2 of extra clock buffers and
+gates do not fit the outline at its utilization limit, so the flow keeps one
+gate for each enable.
 
 Power and grid
 --------------

@@ -296,3 +296,12 @@ ImageMagick's convert (half size, 128 colours).
      - 83,585 placed; 23,503 um2 of cells, taps and macros
      - 56.84%
      - `release-7.rst <release-7.rst>`_
+   * - cts-4
+     - release-7's placement; 15a4133 (branch gate-clones) and its trial settings 2f450e6 (branch cts-4-trials)
+     - clock trees with the clock gates cloned by location, seven settings of the whole stage
+     - -2.0 (ga, the settings of 15a4133)
+     - -13.2
+     - 0; hold +4.5 ps
+     - 23,545 um2 of cells, taps and macros after the stage (release-7's stage 23,238)
+     - 56.95% after the stage
+     - `cts-4.rst <cts-4.rst>`_

@@ -275,12 +275,19 @@ Open:
   had 368.1 and 51.4 ps, release-3 366.1 and 50.4 ps, release-2 445.5 and
   112.1 ps). Three trees were built (runs cts-1 and cts-2 with
   route-5 and release-2, and cts-3 with release-3). What limits the third is
-  the depth under the largest gate (u_envelope.snapshot_clk, 1,797 flops,
-  four buffer levels), to which the tool balances every gated branch, and the
+  the depth under the widest gates (u_envelope.snapshot_clk, 1,797 flops,
+  and u_symbol_control.u_tone_queue.second_clk, 244 flops spread 232 um), to
+  which the tool balances every gated branch, and the
   hold slack of the early registers' D and SI pins: a trim of the early
   leaves could delay 1 of 292 early nets. The latest flops include lane 0's
   total[36] to total[45], which the useful-skew step delays on purpose.
-  Sign-off timing passes with both figures.
+  A fourth attempt cloned the clock gates by location (run cts-4, branch
+  gate-clones): on release-7's placement it took the latest flop from 351.9
+  to 326.7 ps and the spread from 37.8 to 28.2 ps at the tree stage, but it
+  adds 307 um2 of clock buffers and gates, which would carry utilization
+  past the 57% ceiling of its own check, and the gates' own tree grows from
+  two levels to four, so it was not adopted. Sign-off timing passes with
+  both figures.
 - The four clock and reset pins clk, rst_n, cfg_clk and cfg_rst_n lie within
   0.3 um of each other on the south edge. The fourth eco round keeps the
   layer above every boundary pin free, which gave release-3's abstract access
