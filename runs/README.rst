@@ -305,3 +305,12 @@ ImageMagick's convert (half size, 128 colours).
      - 23,545 um2 of cells, taps and macros after the stage (release-7's stage 23,238)
      - 56.95% after the stage
      - `cts-4.rst <cts-4.rst>`_
+   * - release-8 (trial)
+     - 15a4133 (branch gate-clones), on a copy of release-7's placed database
+     - stopped in the eco rounds (machine shut down); detailed route converged to 0 violations
+     - -13.0 after detailed route, extracted (-4.6 at global route)
+     - n/a
+     - hold -3.2 ps after detailed route, extracted
+     - n/a
+     - n/a
+     - `cts-4.rst <cts-4.rst>`_

@@ -80,6 +80,28 @@ they are, and main keeps release-7's tree stage. gf and gg add 159 and
 The full flow of 15a4133 from ga's stage onwards is run release-8, a trial
 and not a release candidate, for the figures after routing and extraction.
 
+Run release-8
+-------------
+
+Release-8 continued a copy of release-7's folder from the placed database
+(``make final NUM_THREADS=8 ROUTE_THREADS=12`` at 15a4133). Its tree stage
+took 848 s and gave the figures of ga above. Detailed routing converged to
+0 violations in 1,713 s. Setup and hold read as follows in its log:
+
+=================================  ==========  =========
+point                              setup (ps)  hold (ps)
+=================================  ==========  =========
+after global route (estimate)      -4.6        +5.0
+after detailed route (extracted)   -13.0       -3.2
+=================================  ==========  =========
+
+The first eco round's repair changed 446 cells. The run stopped in the eco
+rounds when its machine was shut down, and its folder and log went with it,
+so it has no final database and no figures of insertion, skew or
+utilization after extraction. The figures above were read from the log while
+the run went on. It was not run again, since its area already rules the
+clones out.
+
 Not tried
 ---------
 
