@@ -248,6 +248,10 @@ formal:
 	cd tb/formal && sby -f --prefix ../../build/formal/estimate_read estimate_read.sby
 	cd tb/formal && sby -f --prefix ../../build/formal/handshake handshake_sync_equiv.sby
 	cd tb/formal && sby -f --prefix ../../build/formal/timer_read timer_read.sby
+	tb/formal/push_symbol_equiv.sh build/formal/push_symbol tests/cases/mutant_push_symbol.patch
+	if tb/formal/push_symbol_equiv.sh build/formal/push_symbol_broken tests/cases/push_symbol_active_zero.patch; then \
+	  echo "equivalence passed a phase stream pushed with symbol 0"; exit 1; fi
+	grep -q "ERROR: Found [0-9]* unproven" build/formal/push_symbol_broken/equiv.log
 
 ci:
 	python3 model/test_model.py

@@ -305,6 +305,15 @@ ImageMagick's convert (half size, 128 colours).
      - 23,545 um2 of cells, taps and macros after the stage (release-7's stage 23,238)
      - 56.95% after the stage
      - `cts-4.rst <cts-4.rst>`_
+   * - mutants-3
+     - the commit that adds its record (after 92cbfd8), RTL as frozen at fd782ce
+     - sequential equivalence of survivor 24 (make formal): proved, and its failing input reported
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `mutants-3.rst <mutants-3.rst>`_
    * - release-8 (trial)
      - 15a4133 (branch gate-clones), on a copy of release-7's placed database
      - stopped in the eco rounds (machine shut down); detailed route converged to 0 violations

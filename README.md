@@ -249,7 +249,12 @@ Closed:
   timer's reset value is proved never read (k-induction, `make formal`), and
   the early load in the configuration crossing is killed by test=reset_config,
   which checks that a configuration reset discards a write that the compute
-  side has not taken (runs/mutants-1.rst, runs/mutants-2.rst).
+  side has not taken (runs/mutants-1.rst, runs/mutants-2.rst). Survivor 24
+  (the start mark held at 1 where the phase stream picks its push symbol) is
+  proved equivalent in functional mode by a sequential equivalence check in
+  Yosys, which reports its failing input (`make formal`, runs/mutants-3.rst).
+  The sign-off command does not read these proofs and still counts 7 and 98
+  as survivors.
 - Global-route congestion map, placement, routed layout and path excerpts of
   the signed-off run (runs/release-7-congestion.png,
   runs/release-7-place.png, runs/release-7.png, runs/release-7-paths.txt).
@@ -306,9 +311,6 @@ Open:
   one handshake, and a compute reset just before a configuration reset can let
   a discarded write through (stated in the interface specification and the
   integration notes; RTL frozen).
-- Survivor 24 (cpe_port_sop for push_symbol) has a reading of the code only;
-  the sign-off command still counts 7 and 98 as survivors, since it does not
-  read the project's proofs.
 - Registers that only assertions read are kept in silicon (18 flops).
 - The kit's SRAM has a typical timing view only, so timing through the macros
   is an estimate, and its cells in the GDS are empty.
@@ -341,7 +343,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model tests, the three formal checks (`make formal`), checks the vectors against the model, runs
+It runs the model tests, the four formal checks (`make formal`), checks the vectors against the model, runs
 `signoff run signoff/eddy_dfs.toml --only lock,design,bench,coverage,mutants`,
 builds the design through placement (`make flow-ci`, eight threads) with the
 floorplan check and its two failing inputs, and runs `signoff run --early` on
