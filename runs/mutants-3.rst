@@ -39,6 +39,11 @@ the failing input, and called the stored symbols proven in both, because the
 induction assumed the very net that differs. It could not tell the two apart,
 so both names of the net are left unpaired.
 
+A first attempt used a miter of the two copies (Yosys miter -equiv) with
+SymbiYosys and ABC's pdr from an all-zero initial state. pdr had reached
+frame 13 with some 6,000 clauses after 13 minutes, on the mutant and on the
+failing input alike, and was stopped without a result.
+
 What is not covered: the proof is for functional mode (scan_en low). With
 scan_en high every FIFO entry's clock gate is open and the entries load the
 push symbol in every cycle, so the two copies differ in shift mode, where the
