@@ -323,3 +323,12 @@ ImageMagick's convert (half size, 128 colours).
      - n/a
      - n/a
      - `cts-4.rst <cts-4.rst>`_
+   * - release-9
+     - 92cbfd8 from a clean checkout (flow files of d227344), new machine
+     - make signoff in full: 30 checks passed, rebuilt failed (views of release-7 committed)
+     - +5.14
+     - 0
+     - 0; hold +3.43 ps
+     - 23,500 um2 of cells, taps and macros
+     - 56.84%
+     - `release-9.rst <release-9.rst>`_

@@ -237,7 +237,12 @@ Closed:
   where release-2 had 57.33%.
 - A build from an empty folder closes and signs off in one `make signoff`
   (release-7, 2,785 s for the sign-off steps, 11.1 GB at most; the flow to
-  GDS 8,275 s on a shared machine).
+  GDS 8,275 s on a shared machine). On a new machine, a clean checkout of
+  92cbfd8 (release-7's flow files) built again from an empty folder (run
+  release-9, `make signoff` 13,038 s, 18.8 GB at most): every check of the
+  command passed (setup +5.14 ps, hold +3.43 ps, 72.8 mW) but rebuilt,
+  since its views differ from release-7's committed ones, and the own checks
+  gave release-7's result (runs/release-9.rst).
 - Hand-off views from release-7's final database (`make handoff`): abstract
   LEF with all 898 pins accessible, netlists, SPEF, GDS, one-corner Liberty
   models at SS, FF and TT, SoC SDC, with checks that fail on their bad inputs.
@@ -262,12 +267,13 @@ Closed:
 Open:
 - Routed slack varies by some 25 ps between builds of the same inputs,
   and the margins are small: release-7 ended at +9.73 ps setup and +2.01 ps
-  hold, release-6 at +0.23 ps and +3.33 ps, and release-4, a clean checkout
+  hold, release-9 (the same flow files) at +5.14 ps and +3.43 ps, release-6
+  at +0.23 ps and +3.33 ps, and release-4, a clean checkout
   of release 1.1's flow files, at -15.2 ps setup (u_envelope.stage1_chain1[5]),
   since round 2's reroute lost some 31 ps on nets of the buffer tree of
   u_envelope.lag[0] (45 loads on one BUFx16f, a 71.5 ps wire at a 215 ps
   slew). The closing rounds 5 and 6 repair and reroute a database that still
-  misses; they passed release-6's and release-7's on unchanged, so their
+  misses; they passed release-6's, release-7's and release-9's on unchanged, so their
   repair and reroute have not run in a build (the hold branch's repair ran
   once, on an old route-stage database, in a trial outside any run record's
   build; the setup branch has not run inside a closing round). The cause
@@ -305,7 +311,9 @@ Open:
   from release-3's in its first pass (20,405 faults against 20,415). A
   rebuild therefore gives new routed figures and new Liberty views, and the
   rebuilt check fails on it until its views are committed; release-7's
-  router parted from both in its first pass too (20,404 faults).
+  router parted from both in its first pass too (20,404 faults), and
+  release-9's matched release-7's first pass and parted from it in the
+  second (2,825 faults against 2,837).
 - The configuration crossing's held word has no reset: a second configuration
   reset within 40 cfg_clk cycles of power-up can pass an undefined word for
   one handshake, and a compute reset just before a configuration reset can let
