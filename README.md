@@ -355,8 +355,8 @@ It runs the model tests, the four formal checks (`make formal`), checks the vect
 `signoff run signoff/eddy_dfs.toml --only lock,design,bench,coverage,mutants`,
 builds the design through placement (`make flow-ci`, eight threads) with the
 floorplan check and its two failing inputs, and runs `signoff run --early` on
-the placed database. A clean checkout at commit a911544 with an empty HOME and a cleared
-environment took 11.2 minutes (671 s), with nothing else running.
+the placed database. A clean checkout at commit a2a1ef2 with an empty HOME and a cleared
+environment took 11.0 minutes (658 s), with nothing else running.
 
 Single stages: `make synth`, `make floorplan`, `make pdn`, `make scan`,
 `make place`, `make cts`, `make shift-hold`, `make route`, `make eco` (the
