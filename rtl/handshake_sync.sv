@@ -36,8 +36,10 @@ module handshake_sync #(
   // A source reset can cut a request that the destination has already sampled
   // but not yet taken. The first request after the reset therefore carries the
   // held word unchanged, and a new word is loaded only after that request has
-  // been acknowledged.
-  assign load = source_rst_n & ~request & ~acknowledge_seen & ~resend;
+  // been acknowledged. The held word has no reset, so its enable takes only
+  // registered terms: the reset arrives asynchronously and would otherwise
+  // reach the enable inside the flops' setup window and load part of a word.
+  assign load = ~request & ~acknowledge_seen & ~resend;
 
   always_ff @(posedge source_clk) begin
     if (!source_rst_n) begin
