@@ -162,6 +162,7 @@ module eddy_dfs #(
   logic            bins_release;
   logic            report_push;
   logic            report_ready;
+  logic            report_stalled;
   logic [63:0]     report_header;
   logic [39:0]     report_residual_energy;
   logic [39:0]     report_received_energy;
@@ -238,6 +239,7 @@ module eddy_dfs #(
     .envelope_ready        (envelope_ready),
     .report_push           (report_push),
     .report_ready          (report_ready),
+    .report_stalled        (report_stalled),
     .report_header         (report_header),
     .report_residual_energy(report_residual_energy),
     .report_received_energy(report_received_energy)
@@ -344,7 +346,8 @@ module eddy_dfs #(
     .rpt_valid           (rpt_valid),
     .rpt_sop             (rpt_sop),
     .rpt_data            (rpt_data),
-    .rpt_ready           (rpt_ready)
+    .rpt_ready           (rpt_ready),
+    .stalled             (report_stalled)
   );
 
 endmodule

@@ -21,7 +21,8 @@ module report_tx (
   output logic         rpt_valid,
   output logic         rpt_sop,
   output logic [63:0]  rpt_data,
-  input  logic         rpt_ready
+  input  logic         rpt_ready,
+  output logic         stalled
 );
 
   localparam int DEPTH = 4;
@@ -159,6 +160,7 @@ module report_tx (
   end
 
   assign output_free = ~rpt_valid | rpt_ready;
+  assign stalled = skid_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

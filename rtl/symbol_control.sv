@@ -83,6 +83,7 @@ module symbol_control (
   input  logic            envelope_ready,
   output logic            report_push,
   input  logic            report_ready,
+  input  logic            report_stalled,
   output logic [63:0]     report_header,
   output logic [39:0]     report_residual_energy,
   output logic [39:0]     report_received_energy
@@ -821,15 +822,36 @@ module symbol_control (
   logic [1:0]   head_reason;
   logic [3:0]   head_next;
 
+  // A not-cancelled report that finds the queue full waits here while the report
+  // stream moves, since a cancelled report can hold a queue place for a whole
+  // envelope pass. It is dropped once rpt_ready has refused a beat, and whenever
+  // a completed symbol is on its way to the head, which must reach it before
+  // symbol_done (at least T + 6 cycles after the completion).
+  logic         finishing;
+  logic         head_wait;
+  logic         head_leave;
+
   assign head_state = entry_state[head[2:0]];
   assign head_present = (head != tail);
   assign head_ended = head_present & ((head_state == ENTRY_LATE) | (head_state == ENTRY_CLOSED) | (head_state == ENTRY_TIMED_OUT));
   assign head_done = head_present & (head_state == ENTRY_COMPLETE) & symbol_done;
   assign head_cancelled = head_done & report_ready & envelope_ready;
+  assign head_wait = head_ended & ~report_ready & ~report_stalled & ~finishing;
   assign report_push = (head_ended & report_ready) | head_cancelled;
   assign envelope_start = head_cancelled;
-  assign report_drop = (head_ended & ~report_ready) | (head_done & ~head_cancelled);
-  assign head_next = head + 4'(head_ended | head_done);
+  assign report_drop = (head_ended & ~report_ready & ~head_wait) | (head_done & ~head_cancelled);
+  assign head_leave = (head_ended & ~head_wait) | head_done;
+  assign head_next = head + 4'(head_leave);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      finishing <= 1'b0;
+    end else if (symbol_done) begin
+      finishing <= 1'b0;
+    end else if (complete) begin
+      finishing <= 1'b1;
+    end
+  end
 
   always_comb begin
     case (head_state)
@@ -870,11 +892,15 @@ module symbol_control (
   logic       cpe_mark_taken;
 
   // A word may overwrite its location unless a started symbol from an earlier pass
-  // through the pair still has to read it
+  // through the pair still has to read it. The buffer sets a guard at the end of
+  // its symbol's start cycle, so a symbol starting in this cycle counts as guarded
+  // with no word read, against every position of a later symbol in its pair.
   function automatic logic location_free(input logic pair, input logic [8:0] word, input logic begun);
     logic older;
+    logic starting;
     older = guard[pair] & (~begun | ~guard_current[pair]);
-    return ~older | (guard_words[pair] > word);
+    starting = hold_set & (hold_pair == pair);
+    return (~older | (guard_words[pair] > word)) & ~(starting & ~begun);
   endfunction
 
   always_comb begin
