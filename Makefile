@@ -27,7 +27,7 @@ export QT_QPA_PLATFORM := offscreen
 OPENROAD := openroad -no_init -exit -threads $(NUM_THREADS)
 TIMED = /usr/bin/time -f "$(1): %e s elapsed, %M kB peak" -a -o $(REPORTS_DIR)/runtime.txt
 
-.PHONY: congestion-map synth floorplan pdn scan place cts shift-hold route eco final signoff signoff-steps flow-ci check-floorplan test-check-floorplan ci handoff formal clean FORCE
+.PHONY: signoff-verdict test-signoff-verdict congestion-map synth floorplan pdn scan place cts shift-hold route eco final signoff signoff-steps flow-ci check-floorplan test-check-floorplan ci handoff formal crossing-test clean FORCE
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -253,9 +253,29 @@ formal:
 	  echo "equivalence passed a phase stream pushed with symbol 0"; exit 1; fi
 	grep -q "ERROR: Found [0-9]* unproven" build/formal/push_symbol_broken/equiv.log
 
+# Source resets of the two crossings around a held-word load, then the same
+# testbench on a copy whose load enable takes the asynchronous source reset,
+# which must fail
+CROSSING_DIR := build/crossing_test
+CROSSING_SOURCES := rtl/reset_sync.sv rtl/sync_2ff.sv tb/handshake_reset_tb.sv
+
+crossing-test:
+	@mkdir -p $(CROSSING_DIR)/async_load
+	iverilog -g2012 -o $(CROSSING_DIR)/crossing.vvp rtl/handshake_sync.sv $(CROSSING_SOURCES)
+	timeout 120 vvp -n $(CROSSING_DIR)/crossing.vvp > $(CROSSING_DIR)/crossing.log
+	tail -1 $(CROSSING_DIR)/crossing.log | grep -x 'CROSSING PASS'
+	sed -f tests/cases/crossing_async_load.sed rtl/handshake_sync.sv > $(CROSSING_DIR)/async_load/handshake_sync.sv
+	grep -q 'assign load = source_rst_n & ~request' $(CROSSING_DIR)/async_load/handshake_sync.sv
+	iverilog -g2012 -o $(CROSSING_DIR)/async_load/crossing.vvp $(CROSSING_DIR)/async_load/handshake_sync.sv \
+	  $(CROSSING_SOURCES)
+	timeout 120 vvp -n $(CROSSING_DIR)/async_load/crossing.vvp > $(CROSSING_DIR)/async_load/crossing.log
+	tail -1 $(CROSSING_DIR)/async_load/crossing.log | grep '^CROSSING FAIL: load changed between source clock edges'
+
 ci:
 	python3 model/test_model.py
 	$(MAKE) formal
+	$(MAKE) test-signoff-verdict
+	$(MAKE) crossing-test
 	python3 model/eddy_dfs_model.py $(patsubst %/meta.hex,%,$(wildcard tests/cases/*/meta.hex))
 	signoff run signoff/eddy_dfs.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/ci -j $(SIGNOFF_JOBS)
 	$(MAKE) flow-ci
@@ -278,18 +298,39 @@ signoff:
 	cat $(REPORTS_DIR)/signoff_time.txt
 
 # The hand-off views come first, since sign-off compares them with the
-# committed ones.
+# committed ones. The failing-input runs of the own checks keep their exit
+# status for the verdict.
 signoff-steps: final
 	-$(MAKE) handoff
 	-signoff run signoff/eddy_dfs.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/eddy_dfs 2>&1 | tee $(REPORTS_DIR)/signoff.log
 	-$(MAKE) own-checks
-	-$(MAKE) test-own-checks
-	tail -1 $(REPORTS_DIR)/signoff.log | grep -E '^SIGNOFF (PASS|OPEN)'
-	for report in scan_shift reset_x layout_figures; do test -s $(REPORTS_DIR)/own/$$report.txt; done
-	open=$$(awk '$$1 == "FAIL" { print $$2 }' $(REPORTS_DIR)/own/*.txt); \
+	status=0; $(MAKE) test-own-checks || status=$$?; echo $$status > $(REPORTS_DIR)/test_own_checks_status.txt
+	$(MAKE) signoff-verdict
+
+# Verdict
+# The command's verdict, the own checks' reports, the exit status of their
+# failing-input runs and every own miss standing in signoff/pending.
+VERDICT_DIR ?= $(REPORTS_DIR)
+
+signoff-verdict:
+	tail -1 $(VERDICT_DIR)/signoff.log | grep -E '^SIGNOFF (PASS|OPEN)'
+	for report in scan_shift reset_x layout_figures; do test -s $(VERDICT_DIR)/own/$$report.txt; done
+	test "$$(cat $(VERDICT_DIR)/test_own_checks_status.txt)" = 0 || \
+	  { echo "test-own-checks failed: an own check did not fail on its bad input"; exit 1; }
+	open=$$(awk '$$1 == "FAIL" { print $$2 }' $(VERDICT_DIR)/own/*.txt); \
 	for figure in $$open; do \
 	  grep -q "^$$figure " signoff/pending || { echo "own check $$figure failed and is not pending"; exit 1; }; \
 	done
+
+# The verdict must fail on a run whose failing-input checks failed, and pass
+# the same run otherwise.
+test-signoff-verdict:
+	rm -rf build/verdict && mkdir -p build/verdict && cp -r tests/cases/verdict_blind_checks build/verdict/good
+	echo 0 > build/verdict/good/test_own_checks_status.txt
+	$(MAKE) --no-print-directory signoff-verdict VERDICT_DIR=build/verdict/good > build/verdict/good.log
+	if $(MAKE) --no-print-directory signoff-verdict VERDICT_DIR=tests/cases/verdict_blind_checks \
+	  > build/verdict/blind.log 2>&1; then echo "the verdict passed a run whose own checks went blind"; exit 1; fi
+	grep -q '^test-own-checks failed' build/verdict/blind.log
 
 clean:
 	rm -rf $(BUILD_DIR)
