@@ -1716,12 +1716,29 @@ module eddy_dfs_tb;
   endtask
 
   // Writes discarded by a configuration reset
-  // Each write offset is run twice from a reset of its own, so the handshake is in
-  // the same phase both times. The symbol that starts during the reset after the
-  // write shows what the compute domain held when that reset began, and the symbol
-  // that starts just after it may take only that value or the default.
+  // Every write offset is run in three experiments, each from a reset of its own so
+  // that the crossing's handshake restarts in the same phase, then the write and the
+  // reset under test. The symbol of the first experiment starts during that reset,
+  // which begins three cycles after the write. In the other two the reset begins at
+  // the edge after the write, and the symbol starts just after the reset or once the
+  // default has had time to cross.
 
-  localparam int DISCARD_OFFSETS = 8;
+  localparam int DISCARD_OFFSETS = 7;
+  localparam int DISCARD_KINDS = 3;
+  localparam int DISCARD_DURING = 0;
+  localparam int DISCARD_AFTER = 1;
+  localparam int DISCARD_LATE = 2;
+  localparam int DEFAULT_DELAY = 40;
+
+  // The crossing loads CONFIG once a handshake. A handshake was measured at 6 cycles
+  // of cfg_clk, which we take as the least spacing of two loads.
+  localparam int HANDSHAKE_CYCLES = 6;
+
+  // edges relative to the end of the experiment's own reset
+  int discard_write_at [DISCARD_KINDS][DISCARD_OFFSETS];
+  int discard_reset_at [DISCARD_KINDS][DISCARD_OFFSETS];
+  bit discard_seen [DISCARD_KINDS][DISCARD_OFFSETS];
+  string discard_names [DISCARD_KINDS] = '{"during the reset", "just after the reset", "late after the reset"};
 
   function automatic logic [31:0] discard_value(int offset);
     logic [4:0] bin_shift;
@@ -1735,32 +1752,57 @@ module eddy_dfs_tb;
     return {value[12:8], value[3:0]};
   endfunction
 
-  task automatic discard_symbol(int p, int n, int offset, bit during);
+  task automatic discard_symbol(int p, int n, int offset, int kind);
     logic [31:0] value;
+    longint own_exit;
     while (!(ready_now[EST] && waiting_at_hold(DEC) && estimate_done[p] >= 0 && fft_first[p][n] >= 0 &&
              cpe_taken[p][n] >= 0) && !failed)
       @(posedge clk);
 
     // a reset of its own, then the write
     config_reset(3, 0, 1'b0, '0, '0, value);
+    own_exit = cfg_exit_cycle;
     wait_cfg_cycles(offset);
     post_access(1'b1, REG_CONFIG, discard_value(offset));
-    wait_registers();
 
-    // the reset after the write, with the symbol released during it or just after it
-    cfg_reset_request = 3;
-    while (cfg_rst_n)
-      @(posedge cfg_clk);
-    if (during)
+    // the reset under test, three cycles after the write or in its acknowledge cycle
+    if (kind == DISCARD_DURING) begin
+      wait_registers();
+      cfg_reset_request = 3;
+      while (cfg_rst_n)
+        @(posedge cfg_clk);
       hold_at[DEC] = (n + 1) * TONES;
+    end else begin
+      do
+        @(negedge cfg_clk);
+      while (!reg_ack && !failed);
+      cfg_rst_n = 1'b0;
+      repeat (3) @(negedge cfg_clk);
+      cfg_rst_n = 1'b1;
+    end
     while (!cfg_in_reset)
       @(posedge cfg_clk);
     while (cfg_in_reset)
       @(posedge cfg_clk);
-    if (during && symbol_start[p][n] < 0)
+
+    // The write is done at the edge after the master presents it, and with the pin
+    // low for three cycles the reset begins four edges before cfg_in_reset clears.
+    discard_write_at[kind][offset] = int'(master_present_cycle + 1 - own_exit);
+    discard_reset_at[kind][offset] = int'(cfg_exit_cycle - 4 - own_exit);
+    if (kind != DISCARD_DURING && discard_reset_at[kind][offset] != discard_write_at[kind][offset] + 1)
+      fail($sformatf("bench: the reset began %0d edges after the write",
+                     discard_reset_at[kind][offset] - discard_write_at[kind][offset]));
+    if (kind == DISCARD_DURING && symbol_start[p][n] < 0)
       fail($sformatf("scenario: symbol %0d did not start during the configuration reset", n));
-    if (!during) begin
+
+    // The domain can leave reset one edge after cfg_in_reset clears, so the late
+    // symbol waits one cycle more.
+    if (kind == DISCARD_AFTER) begin
       wait_cfg_cycles(3);
+      hold_at[DEC] = (n + 1) * TONES;
+    end
+    if (kind == DISCARD_LATE) begin
+      wait_cfg_cycles(DEFAULT_DELAY + 1);
       hold_at[DEC] = (n + 1) * TONES;
     end
 
@@ -1772,16 +1814,56 @@ module eddy_dfs_tb;
       @(posedge clk);
   endtask
 
+  // Some load edges, no two closer than HANDSHAKE_CYCLES, must lie in every window in
+  // which the write reached the compute domain, from just after the write to the
+  // first edge of its reset. We try every set of edges up to the last reset.
+  task automatic check_write_loads(string seen_list);
+    int span;
+    int last;
+    int window;
+    bit usable;
+    span = 0;
+    for (int kind = 0; kind < DISCARD_KINDS; kind++)
+      for (int offset = 0; offset < DISCARD_OFFSETS; offset++)
+        if (discard_reset_at[kind][offset] + 1 > span)
+          span = discard_reset_at[kind][offset] + 1;
+    if (span > 24) begin
+      fail($sformatf("bench: a reset began %0d edges after its own reset", span - 1));
+      return;
+    end
+    for (int loads = 0; loads < (1 << span); loads++) begin
+      usable = 1'b1;
+      last = -HANDSHAKE_CYCLES;
+      for (int t = 0; t < span; t++) begin
+        if (loads[t] && t - last < HANDSHAKE_CYCLES)
+          usable = 1'b0;
+        if (loads[t])
+          last = t;
+      end
+      for (int kind = 0; kind < DISCARD_KINDS; kind++)
+        for (int offset = 0; offset < DISCARD_OFFSETS; offset++) begin
+          window = ((1 << (discard_reset_at[kind][offset] + 1)) - 1) & ~((1 << (discard_write_at[kind][offset] + 1)) - 1);
+          if (discard_seen[kind][offset] && (loads & window) == 0)
+            usable = 1'b0;
+        end
+      if (usable)
+        return;
+    end
+    fail($sformatf("writes reached the compute domain that loads %0d or more cycles of cfg_clk apart cannot explain:%s",
+                   HANDSHAKE_CYCLES, seen_list));
+  endtask
+
   task automatic run_reset_discard();
     int plan;
     int p;
-    int held;
+    int n;
+    int seen_count [DISCARD_KINDS];
+    string seen_list;
     logic [8:0] written;
-    logic [8:0] during;
-    logic [8:0] after;
+    logic [8:0] taken;
     drain();
     auto_config = 1'b0;
-    plan = plan_packet(WORKLOAD, 0, 2 * DISCARD_OFFSETS);
+    plan = plan_packet(WORKLOAD, 0, DISCARD_KINDS * DISCARD_OFFSETS);
     if (config_of(plan, 0) != CONFIG_DEFAULT)
       fail("workload symbols do not use the default configuration");
     hold_at[DEC] = 0;
@@ -1790,34 +1872,41 @@ module eddy_dfs_tb;
     while (!(open_index >= 0 && packet_plan[open_index] == plan) && !failed)
       @(posedge clk);
     p = open_index;
-    for (int n = 0; n < plan_length[plan]; n++)
+    for (n = 0; n < plan_length[plan]; n++)
       config_open[p][n] = 1'b1;
 
-    for (int offset = 0; offset < DISCARD_OFFSETS; offset++) begin
-      discard_symbol(p, 2 * offset, offset, 1'b1);
-      discard_symbol(p, 2 * offset + 1, offset, 1'b0);
-    end
+    for (int offset = 0; offset < DISCARD_OFFSETS; offset++)
+      for (int kind = 0; kind < DISCARD_KINDS; kind++)
+        discard_symbol(p, DISCARD_KINDS * offset + kind, offset, kind);
     while (report_cycle[p][plan_length[plan] - 1] < 0 && !failed)
       @(posedge clk);
 
-    // the write after the reset only where the compute domain held it before
-    held = 0;
-    for (int offset = 0; offset < DISCARD_OFFSETS; offset++) begin
-      written = config_field(discard_value(offset));
-      during = report_config[p][2 * offset];
-      after = report_config[p][2 * offset + 1];
-      if (during == written)
-        held++;
-      if (during != written && during != config_field(CONFIG_DEFAULT))
-        fail($sformatf("write offset %0d: the symbol during the configuration reset took %03h", offset, during));
-      if (after != written && after != config_field(CONFIG_DEFAULT))
-        fail($sformatf("write offset %0d: the symbol after the configuration reset took %03h", offset, after));
-      if (after == written && during != written)
-        fail($sformatf("write offset %0d: the symbol after the configuration reset took %03h, which the reset discarded",
-                       offset, written));
+    // the write or the default until the default has crossed, and then the default
+    seen_list = "";
+    for (int kind = 0; kind < DISCARD_KINDS; kind++) begin
+      seen_count[kind] = 0;
+      for (int offset = 0; offset < DISCARD_OFFSETS; offset++) begin
+        n = DISCARD_KINDS * offset + kind;
+        written = config_field(discard_value(offset));
+        taken = report_config[p][n];
+        discard_seen[kind][offset] = taken == written;
+        if (taken == written) begin
+          seen_count[kind]++;
+          seen_list = {seen_list, $sformatf(" offset %0d %s (edges %0d to %0d),", offset, discard_names[kind],
+                                            discard_write_at[kind][offset], discard_reset_at[kind][offset])};
+        end
+        if (kind == DISCARD_LATE && taken != config_field(CONFIG_DEFAULT))
+          fail($sformatf("write offset %0d: the symbol %0d cycles of cfg_clk after the configuration reset took %03h",
+                         offset, DEFAULT_DELAY, taken));
+        else if (taken != written && taken != config_field(CONFIG_DEFAULT))
+          fail($sformatf("write offset %0d: the symbol %s took %03h", offset, discard_names[kind], taken));
+      end
     end
-    $display("reset_config: %0d write offsets, the compute domain held the write at the reset in %0d", DISCARD_OFFSETS,
-             held);
+
+    // a write reaches the compute domain only if the crossing loaded it by the reset
+    check_write_loads(seen_list.substr(0, seen_list.len() - 2));
+    $display("reset_config: %0d write offsets, the write reached symbols during the reset in %0d and just after it in %0d",
+             DISCARD_OFFSETS, seen_count[DISCARD_DURING], seen_count[DISCARD_AFTER]);
   endtask
 
   localparam int RESET_COMPUTE = 0;
@@ -2091,7 +2180,7 @@ module eddy_dfs_tb;
         test_name == "registers")
       watchdog_limit = 250000;
     if (test_name == "reset_config")
-      watchdog_limit = 300000;
+      watchdog_limit = 350000;
 
     // both resets released, then the lane count
     while (compute_in_reset || cfg_in_reset)
