@@ -591,6 +591,8 @@ module eddy_dfs_tb;
   int stray_left [4];
   longint fft_wait_run = 0;
   longint fft_wait_max = 0;
+  // edge at which the first FFT word of each plan's symbol was first offered
+  longint fft_offered [MAX_PLANS][MAX_SYMBOLS];
 
   task automatic push_job(int s, int plan, int first = 0, int last = -1, int gate_kind = GATE_NONE,
                           int gate_value = 0);
@@ -680,6 +682,9 @@ module eddy_dfs_tb;
         present(s, 1'b1, word_data(s, current_job[s].plan, word[s]), word[s] == 0);
       else
         present(s, 1'b0, '0, 1'b0);
+      if (offer && stray_left[s] == 0 && s == FFT && word[s] % TONES == 0 &&
+          fft_offered[current_job[s].plan][word[s] / TONES] < 0)
+        fft_offered[current_job[s].plan][word[s] / TONES] = cycle + 1;
     end
     if (valid_of(s) && ready_now[s] && rst_n && stray_left[s] > 0) begin
       stray_left[s]--;
@@ -1031,6 +1036,76 @@ module eddy_dfs_tb;
     endcase
   endtask
 
+  // Overrun cases: the FFT streams into symbol n+2 without a gap, and the last
+  // start condition of symbol n transfers at the edge before its first word
+
+  localparam int OVERRUN_STEPS = 4;
+  localparam int RUN_UP = 16;
+
+  int overrun_step = -1;
+  int overrun_phase = 0;
+  int overrun_countdown = 0;
+  int overrun_packet [OVERRUN_STEPS] = '{0, 0, 1, 1};
+  int overrun_symbol [OVERRUN_STEPS] = '{1, 2, 1, 2};
+  int overrun_trigger [OVERRUN_STEPS] = '{DEC, CPE, CPE, DEC};
+  longint overrun_release [OVERRUN_STEPS];
+
+  function automatic int overrun_fft_hold(int step);
+    return (overrun_symbol[step] + 2) * TONES - RUN_UP;
+  endfunction
+
+  // Symbol n-1 must be complete, so that no FFT word of the run-up waits for a read.
+  function automatic bit overrun_ready(int p, int n, int trigger);
+    longint other;
+    other = (trigger == DEC) ? cpe_taken[p][n] : dec_first[p][n];
+    return open_index == p && estimate_done[p] >= 0 && fft_first[p][n] >= 0 && other >= 0 &&
+           (n < 2 || report_cycle[p][n - 1] >= 0) && waiting_at_hold(trigger) && waiting_at_hold(FFT) &&
+           ready_now[trigger] && ready_now[FFT];
+  endfunction
+
+  task automatic coordinate_overrun();
+    int p;
+    int n;
+    int trigger;
+    if (overrun_step < 0 || overrun_step >= OVERRUN_STEPS)
+      return;
+    p = overrun_packet[overrun_step];
+    n = overrun_symbol[overrun_step];
+    trigger = overrun_trigger[overrun_step];
+    case (overrun_phase)
+      // FFT released, RUN_UP words before symbol n+2
+      0: begin
+        if (overrun_ready(p, n, trigger)) begin
+          if (overrun_step + 1 < OVERRUN_STEPS && overrun_packet[overrun_step + 1] == p)
+            hold_at[FFT] = overrun_fft_hold(overrun_step + 1);
+          else
+            hold_at[FFT] = -1;
+          overrun_countdown = RUN_UP - 1;
+          overrun_phase = 1;
+        end
+      end
+      // start condition released to transfer at edge c
+      1: begin
+        overrun_countdown--;
+        if (overrun_countdown == 0) begin
+          hold_at[trigger] = -1;
+          overrun_release[overrun_step] = cycle + 1;
+          overrun_phase = 2;
+        end
+      end
+      2: overrun_phase = 3;
+      default: begin
+        // ready_now[FFT] is now fft_ready at edge c+2, where tone 1 of symbol
+        // n+2 would complete the buffer word over tones 0 and 1 of symbol n.
+        if (fft_first[p][n + 2] == overrun_release[overrun_step] + 1 && ready_now[FFT])
+          fail($sformatf("fft_ready is high for tone 1 of packet %0d symbol %0d, which overwrites unread tones 0 and 1 of symbol %0d, started at %0d",
+                         p, n + 2, n, overrun_release[overrun_step]));
+        overrun_step++;
+        overrun_phase = 0;
+      end
+    endcase
+  endtask
+
   always @(negedge clk) begin
     if (reset_request > 0 && rst_n) begin
       rst_n = 1'b0;
@@ -1049,6 +1124,7 @@ module eddy_dfs_tb;
     monitor_report();
     coordinate();
     coordinate_close();
+    coordinate_overrun();
     for (int s = 0; s < stream_count; s++)
       drive_stream(s);
   end
@@ -1542,6 +1618,64 @@ module eddy_dfs_tb;
       fail("scenario: the phase of packet 2 symbol 0 did not arrive between the two deadlines");
   endtask
 
+  // Symbol 0 of each packet is late, its decoded words and phase following
+  // symbol 2's first FFT word. Symbols 1 and 2 then start, by the decoded word
+  // or by the phase, one edge before the first FFT word of symbol n+2.
+  task automatic overrun_packet_run(int plan, int p, int decoded_hold, int phase_hold);
+    for (int n = 0; n < plan_length[plan]; n++)
+      scenario_fate[p][n] = (n == 0) ? LATE : CANCELLED;
+    hold_at[DEC] = 0;
+    hold_at[CPE] = 0;
+    hold_at[FFT] = overrun_fft_hold(2 * p);
+    send_packet(plan);
+    while (!(open_index == p && fft_first[p][2] >= 0) && !failed)
+      @(posedge clk);
+    hold_at[DEC] = decoded_hold;
+    hold_at[CPE] = phase_hold;
+    wait_reports(reports_received + plan_length[plan]);
+  endtask
+
+  task automatic run_overrun_start();
+    int first;
+    int second;
+    first = plan_packet(WORKLOAD, 0, 5);
+    second = plan_packet(PACKET_B, 0, 5);
+    first_config(first);
+    overrun_step = 0;
+    overrun_packet_run(first, 0, TONES, 2);
+    overrun_packet_run(second, 1, 2 * TONES, 1);
+  endtask
+
+  task automatic check_overrun_start();
+    int p;
+    int n;
+    int plan;
+    longint start;
+    longint trigger_at;
+    longint other_at;
+    string condition;
+    if (overrun_step != OVERRUN_STEPS) begin
+      fail($sformatf("the overrun cases stopped at step %0d", overrun_step));
+      return;
+    end
+    for (int step = 0; step < OVERRUN_STEPS; step++) begin
+      p = overrun_packet[step];
+      n = overrun_symbol[step];
+      plan = packet_plan[p];
+      start = symbol_start[p][n];
+      trigger_at = (overrun_trigger[step] == DEC) ? dec_first[p][n] : cpe_taken[p][n];
+      other_at = (overrun_trigger[step] == DEC) ? cpe_taken[p][n] : dec_first[p][n];
+      condition = (overrun_trigger[step] == DEC) ? "first decoded word" : "phase";
+      $display("overrun_start: packet %0d symbol %0d started at %0d by its %s, symbol %0d offered at %0d and taken at %0d",
+               p, n, start, condition, n + 2, fft_offered[plan][n + 2], fft_first[p][n + 2]);
+      if (start != overrun_release[step] || trigger_at != start || other_at >= start)
+        fail($sformatf("scenario: packet %0d symbol %0d did not start at the release of its %s", p, n, condition));
+      if (fft_offered[plan][n + 2] != start + 1)
+        fail($sformatf("scenario: packet %0d symbol %0d's first FFT word was not offered in the cycle after symbol %0d started",
+                       p, n + 2, n));
+    end
+  endtask
+
   int close_packets [3];
 
   task automatic run_abandon();
@@ -1989,6 +2123,90 @@ module eddy_dfs_tb;
     report_hold = 1'b0;
   endtask
 
+  // Each part has a processed symbol 0 whose cancelled report waits for its bins
+  // while est_sop marks close the symbols behind it, with rpt_ready high.
+
+  localparam int QUEUE_REPORTS = 11;
+
+  int queue_packets [2] = '{0, 3};
+
+  task automatic run_report_queue();
+    int processed;
+    int unstarted;
+    int closing;
+    int short_plan;
+    int base;
+
+    // packet 0 with three symbols, packet 1 with two that never start
+    processed = plan_packet(WORKLOAD, 0, 3);
+    unstarted = plan_packet(PACKET_B, 0, 2);
+    closing = plan_packet(WORKLOAD, 1, 1);
+    scenario_fate[0][0] = CANCELLED;
+    scenario_fate[0][1] = CLOSED;
+    scenario_fate[0][2] = CLOSED;
+    scenario_fate[1][0] = CLOSED;
+    scenario_fate[1][1] = CLOSED;
+    first_config(processed);
+    push_job(EST, processed);
+    push_job(FFT, processed, 0, -1, GATE_OPENED, 1);
+    push_job(DEC, processed, 0, TONES, GATE_OPENED, 1);
+    push_job(CPE, processed, 0, 1, GATE_OPENED, 1);
+    push_job(EST, unstarted, 0, -1, GATE_FFT_DONE, 1);
+
+    // The FFT job is split after symbol 1's second word, so that packet 2's est_sop
+    // comes at the earliest in the cycle after symbol 1's first word. A word in the
+    // cycle of est_sop is dropped.
+    push_job(FFT, unstarted, 0, TONES + 2);
+    push_job(FFT, unstarted, TONES + 2);
+    push_job(EST, closing, 0, -1, GATE_FFT_DONE, 2);
+    drain();
+    if (failed)
+      return;
+
+    // packet 3 with three symbols, then packets 4 to 6 with one symbol each,
+    // opened a few cycles apart, and packet 7 to close the last
+    base = jobs_done[FFT];
+    processed = plan_packet(PACKET_B, 1, 3);
+    scenario_fate[3][0] = CANCELLED;
+    scenario_fate[3][1] = CLOSED;
+    scenario_fate[3][2] = CLOSED;
+    push_job(EST, processed);
+    push_job(FFT, processed, 0, -1, GATE_OPENED, 4);
+    push_job(DEC, processed, 0, TONES, GATE_OPENED, 4);
+    push_job(CPE, processed, 0, 1, GATE_OPENED, 4);
+    for (int k = 0; k < 3; k++) begin
+      short_plan = plan_packet(WORKLOAD, k, 1);
+      scenario_fate[4 + k][0] = CLOSED;
+      push_job(EST, short_plan, 0, 4, GATE_FFT_DONE, base + 1 + k);
+      push_job(FFT, short_plan, 0, 2);
+    end
+    closing = plan_packet(PACKET_B, 2, 1);
+    push_job(EST, closing, 0, 4, GATE_FFT_DONE, base + 4);
+  endtask
+
+  task automatic check_report_queue();
+    int p;
+    int last;
+    int behind;
+    if (failed)
+      return;
+    for (int part = 0; part < 2; part++) begin
+      p = queue_packets[part];
+      last = (part == 0) ? queue_packets[1] - 2 : open_index - 1;
+      behind = 0;
+      for (int q = p; q <= last; q++)
+        for (int n = 0; n < symbol_slots; n++)
+          if (report_cycle[q][n] >= 0 && fate(q, n) != CANCELLED && closed_at[q] < report_start[p][0])
+            behind++;
+      $display("report_queue: packet %0d symbol 0 started at %0d, packets %0d to %0d closed from %0d to %0d, report began at %0d with %0d not-cancelled reports behind it",
+               p, symbol_start[p][0], p, last, closed_at[p], closed_at[last], report_start[p][0], behind);
+      if (closed_at[p] < 0 || closed_at[p] >= report_start[p][0])
+        fail($sformatf("scenario: packet %0d was closed after the report of its symbol 0 had begun", p));
+    end
+    if (reports_received != QUEUE_REPORTS)
+      fail($sformatf("%0d reports, expected %0d", reports_received, QUEUE_REPORTS));
+  endtask
+
   task automatic run_registers();
     logic [31:0] expected;
     longint idle_start;
@@ -2127,6 +2345,31 @@ module eddy_dfs_tb;
       fail("the report of the timed-out packet 1 symbol 1 left before its timeout");
   endtask
 
+  // Second scenario of a run
+  // The first scenario is drained and checked, and a compute reset then clears the
+  // block and the scoreboard, so the second one starts again from packet 0.
+  task automatic next_scenario(string first);
+    drain();
+    case (first)
+      "deadline": check_deadline();
+      "abandon": check_abandon();
+      default: fail($sformatf("no check for scenario %s", first));
+    endcase
+    check_status();
+    if (failed)
+      return;
+    compute_reset(3);
+    wait_compute_exit();
+    for (int p = 0; p < packet_slots; p++)
+      for (int n = 0; n < symbol_slots; n++) begin
+        scenario_fate[p][n] = -1;
+        scenario_drop[p][n] = 1'b0;
+      end
+    for (int s = 0; s < stream_count; s++)
+      jobs_done[s] = 0;
+    reports_received = 0;
+  endtask
+
   // ---------------------------------------------------------------------------
   // Main
 
@@ -2146,6 +2389,9 @@ module eddy_dfs_tb;
         timeout_flag[p][n] = 1'b0;
         config_open[p][n] = 1'b0;
       end
+    for (int plan = 0; plan < MAX_PLANS; plan++)
+      for (int n = 0; n < symbol_slots; n++)
+        fft_offered[plan][n] = -1;
     for (int index = 0; index < case_count; index++)
       case_needed[index] = 1'b0;
     clear_scoreboard();
@@ -2159,8 +2405,8 @@ module eddy_dfs_tb;
       random_state = 1;
 
     case (test_name)
-      "workload", "deadline", "backpressure": case_needed[WORKLOAD] = 1'b1;
-      "stalls", "abandon", "reset_compute", "timeout": begin
+      "workload", "backpressure": case_needed[WORKLOAD] = 1'b1;
+      "stalls", "deadline", "abandon", "reset_compute", "timeout": begin
         case_needed[WORKLOAD] = 1'b1;
         case_needed[PACKET_B] = 1'b1;
       end
@@ -2194,8 +2440,16 @@ module eddy_dfs_tb;
       case (test_name)
         "workload": run_single(WORKLOAD, 1'b1);
         "stalls": run_stalls();
-        "deadline": run_deadline();
-        "abandon": run_abandon();
+        "deadline": begin
+          run_deadline();
+          next_scenario("deadline");
+          run_overrun_start();
+        end
+        "abandon": begin
+          run_abandon();
+          next_scenario("abandon");
+          run_report_queue();
+        end
         "reset_compute": run_reset_compute();
         "reset_config": begin
           run_reset_config();
@@ -2213,8 +2467,8 @@ module eddy_dfs_tb;
 
     drain();
     case (test_name)
-      "deadline": check_deadline();
-      "abandon": check_abandon();
+      "deadline": check_overrun_start();
+      "abandon": check_report_queue();
       "timeout": check_timeout();
       "backpressure": begin
         if (dropped_count != 3)
