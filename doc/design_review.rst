@@ -77,7 +77,8 @@ are in runs/.
        later symbols late, or lost a report without trace.
      - high
      - Processing never waits on the report path. A report that finds the queue
-       full is dropped and counted in DROPPED, and the symbol numbers show the gap.
+       full with rpt_ready refusing beats is dropped and counted in DROPPED, and
+       the symbol numbers show the gap.
      - test=backpressure
      - passed
    * - R7
@@ -129,7 +130,8 @@ are in runs/.
    * - R13
      - A synchronous reset does not reach flops behind a closed clock gate.
      - low
-     - Every gate's enable includes its domain's reset.
+     - No flop behind a clock gate has a reset. Gated flops hold data, which
+       control flops on the ungated clock qualify.
      - test=reset_compute, test=reset_config, and the four-state reset
        simulation
      - passed; the reset simulation on release-7's final netlist left no control
@@ -202,6 +204,7 @@ are in runs/.
        waiting in the envelope unit.
      - medium
      - Reports leave in symbol order. A not-cancelled report waits behind an
-       earlier one, in a queue of four.
-     - test=deadline
+       earlier one, in a queue of four, and at the head of the symbol table while
+       the queue is full and the report stream moves.
+     - test=deadline, test=abandon
      - passed

@@ -173,8 +173,9 @@ The usual start of an instance is:
 A reset of one domain alone needs no reset of the other. The configuration
 survives a compute reset, after which every stream waits for the next est_sop.
 After a configuration reset the compute side takes the default configuration at
-its next symbol start. A CONFIG write that the compute side has not taken when the
-reset begins is discarded. After power-up, cfg_rst_n must stay released for at
+its next symbol start. A CONFIG write that the crossing has not loaded when the
+reset begins is discarded, and one that it has loaded still reaches the compute side
+for one handshake after the reset (interface specification, Resets alone). After power-up, cfg_rst_n must stay released for at
 least 40 cycles of cfg_clk before it is asserted again. The word held for the
 crossing has no reset, and a second configuration reset inside that time can hand
 the compute side an undefined configuration for one handshake.
@@ -189,7 +190,10 @@ Streams. Three of the rules size the blocks around eddy_dfs.
 stalled for up to one symbol's process time, at most 16,384 + 40 = 16,424 cycles of
 clk (14.6 us). The FFT's output buffer must absorb that stall. At the line rate of
 one symbol per 13.6 us it is about 1,100 words of 64 bits
-(1024 x 16,424 / 15,300).
+(1024 x 16,424 / 15,300). A start mark that reaches the block before its packet's
+est_sop also holds the FFT until that est_sop is taken (see Estimate load), which
+the buffer does not cover, so the FFT must hold the next packet's first words
+until its est_sop has been taken.
 
 **Decoder deadline.** Symbol n is processed only if its first decoded word and its
 phase have transferred in a cycle before the one in which the first FFT word of
@@ -204,11 +208,14 @@ decoder at line rate needs 15,300 cycles.
 
 **Estimate load.** A packet's 1024 estimate words, the first marked by est_sop, must
 come before its data symbols can start. est_ready is low while a symbol of the
-previous packet has started and not completed. Once that packet's last FFT word
-has transferred, at most two of its symbols can be open, the one in process and
-one that has started behind it. The equalizer may therefore wait about 22,600
-cycles (20 us) at the block's own rate, and up to 2 x 16,424 cycles (29.2 us) if
-both time out.
+previous packet has started and not completed. An est_sop closes every symbol of
+the previous packet that has not started. The equalizer should therefore offer the
+next est_sop no earlier than the second cycle after the previous packet's last
+symbol has started (the last of its first FFT word, first decoded word and phase),
+and then waits at most two symbols' process time: about 22,600 cycles (20 us) at
+the block's own rate, 2 x 16,424 cycles (29.2 us) if both time out. Counted from
+the packet's last FFT word, three of its symbols can still be open, and the wait is
+up to 3 x 16,424 cycles (43.8 us).
 
 Scan
 ----

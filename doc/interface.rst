@@ -116,18 +116,20 @@ without a mark are accepted and dropped. When est_sop is accepted:
 * the FFT, decoded and phase streams drop every word without a mark until their own
   sop, which then starts symbol 0 of the new packet.
 
-est_ready is low from the second cycle after a symbol starts until it completes,
-so a packet's estimates are never replaced under a symbol in process. An est_sop
-accepted in the cycle of a symbol's start or in the cycle after it closes that symbol
-as "closed by a new packet". Since one started symbol can wait behind the symbol in
-process, est_ready stays low for at most two symbols' process time (see Timeout).
+est_ready is low from the second cycle after a symbol starts until it completes or
+times out, and high at every other time out of reset, so a packet's estimates are
+never replaced under a symbol in process. An est_sop accepted in the cycle of a
+symbol's start or in the cycle after it closes that symbol as "closed by a new
+packet". Once a packet's last symbol has started, est_ready stays low for at most two
+symbols' process time (see Timeout).
 
 A word with fft_sop, dec_sop or cpe_sop that arrives before the est_sop of its
 packet has been accepted waits at the block's input: the word is taken, and the
-stream's ready stays low until est_sop is accepted. The FFT input also takes the
+stream's ready stays low until est_sop is accepted. The FFT input may also take the
 word after the marked one, since it pairs two tones into one buffer word. A start
-mark in the same cycle as est_sop counts as arriving before it. A start mark
-therefore never pairs a data symbol with the previous packet's estimates.
+mark in the same cycle as est_sop belongs to the new packet, whatever its stream's
+state, and a word without a mark in that cycle is dropped. A start mark therefore
+never pairs a data symbol with the previous packet's estimates.
 
 After a compute reset the block holds no packet. Until an est_sop is accepted, every
 word on all four input streams is accepted and dropped, start marks included. The
@@ -155,8 +157,12 @@ of n, two tones to a buffer word. fft_ready is low when the next FFT word would
 complete a buffer word that overwrites a received word of a started symbol not yet
 read for processing, and it may fall one word early. A symbol that starts before
 its deadline is therefore never overrun, even when the FFT offers a word in every
-cycle. The worst stall of the FFT is one symbol's process time (at most 16,384 cycles
-plus 40, or 14.6 us), and the FFT's output buffer must cover it.
+cycle. Apart from a start mark that waits for its packet's est_sop, the worst stall
+of the FFT is one symbol's process time (at most 16,384 cycles plus 40, or 14.6 us),
+and the FFT's output buffer must cover it. A waiting mark holds the FFT until est_sop
+is accepted, so the equalizer's timing (integration notes, Estimate load) adds to it.
+fft_ready is also low while seven of the symbol table's eight places are taken,
+which happens when reports wait for the report queue (see Reports).
 
 The decoded-tone input holds four words and the phase input two phases ahead of the
 symbol in process, so a decoder that offers continuously has its next symbol's first
@@ -166,9 +172,14 @@ Timeout
 ~~~~~~~
 
 A symbol becomes the symbol in process at its start or when the previous symbol in
-process completes, whichever is later. If its last tone has not been taken for
-processing 16,384 cycles after that, it is closed and reported as not cancelled, with reason "timed
-out". Its remaining decoded words, up to its 1024th, are accepted and dropped, and its
+process completes, whichever is later. If its last tone has not been launched (its
+buffer, estimate and mapper reads started) 16,384 cycles after that, it is closed and
+reported as not cancelled, with reason "timed out". A tone is launched 2 to 50 cycles
+(39 at four lanes) after its last operand has transferred, or after its symbol's
+start if that is later. Its operands are its decoded word, the FFT word that completes
+its buffer word (for an even tone t, the word of tone t+1) and, for tone 0, the phase.
+A last operand that transfers within that window before the timeout may or may not
+be processed. Its remaining decoded words, up to its 1024th, are accepted and dropped, and its
 words in the tone buffer are released. A decoder that delivers at line rate (1024
 tones in 15,300 cycles) never times out. A decoder or FFT that stops in mid-symbol
 therefore costs at most one timeout, after which est_ready rises and the next
@@ -181,13 +192,15 @@ With all operands available, the block issues one tone of both chains every
 T = ceil(32 / LANES) cycles (11 for three lanes, 8 for four), and consecutive symbols
 follow each other with a gap of less than 64 cycles. At three lanes a symbol takes
 11,264 cycles (10.0 us), against 15,300 cycles (13.6 us) for the shortest symbol with
-guard interval.
+guard interval. With operands arriving slower than the block, the cycles from a
+tone's last operand to its issue are not specified, so ISSUE_SPAN and ISSUE_INTERVAL
+are fixed only when every operand is available.
 
 Reports
 -------
 
 Each symbol that exists gives one report of eleven 64-bit beats, unless the report
-queue is full (below). rpt_sop is high on beat 0 and low on the others. Reports leave
+is dropped (below). rpt_sop is high on beat 0 and low on the others. Reports leave
 in symbol order, packets in order. A not-cancelled report waits behind any earlier
 symbol whose report is not yet complete.
 
@@ -207,13 +220,20 @@ beat    bits      field
 3 + k   63:0      bins 4k to 4k+3, bin 4k in bits 15:0 (0 if not cancelled)
 ======  ========  ==============================================================
 
-The report path never stalls the processing. The queue holds four reports. A symbol
-whose report finds the queue full, or whose lag sums find the envelope unit still
-holding an earlier symbol's sums, is dropped and counted in DROPPED. The envelope unit
-holds the lag sums of one symbol and the bins of another, so while rpt_ready is held
-low two cancelled reports can wait, and the next cancelled symbol is dropped. A
-not-cancelled report needs only a place in the queue. The symbol numbers in the
-headers show the gap. With rpt_ready high, no report is ever dropped.
+The report path never stalls the processing. The queue holds four reports. A report
+takes its place at its symbol's end and frees it when its last beat is sent, and a
+cancelled report holds its place while it waits for its bins, up to one envelope pass
+(about 2,100 cycles) after its symbol's end. A not-cancelled report needs only a
+place in the queue. If it finds the queue full, it waits in the symbol table while
+the report stream moves, and later symbols' reports wait behind it. It is dropped
+once rpt_ready has refused a beat while the queue is full, or when a processed symbol
+behind it completes. A cancelled report is dropped if it finds the queue full at its
+symbol's end, or its lag sums find the envelope unit still holding an earlier
+symbol's sums. The envelope unit holds the lag sums of one symbol and the bins of
+another, so while rpt_ready is held low two cancelled reports can wait, and the next
+cancelled symbol is dropped. Every dropped report is counted in DROPPED, and the
+symbol numbers in the headers show the gap. With rpt_ready high, no report is ever
+dropped.
 
 A compute reset cuts a report in progress (rpt_valid falls), and the next report
 begins with rpt_sop.
@@ -331,12 +351,17 @@ words until an est_sop is accepted (see Packets and symbols), and the report in
 progress is cut.
 
 A configuration reset alone returns CONFIG and SCRATCH to their reset values, and a
-symbol in process keeps the configuration it started with. A CONFIG write that the
-compute domain has not taken when the reset begins, at the first rising edge of cfg_clk
-with cfg_rst_n low, is discarded. Until the default has crossed, within 40 cycles of
-cfg_clk after the reset ends, a symbol that starts takes the configuration that the
-compute domain held when the reset began, which can be a write made a few cycles before
-it. The exception is a reset that comes before the configuration domain has stayed out
+symbol in process keeps the configuration it started with. The configuration crossing
+loads the current CONFIG word at the start of each handshake, every few cycles of
+cfg_clk. A CONFIG write that it has not loaded when the reset begins, at the first
+rising edge of cfg_clk with cfg_rst_n low, is discarded. A write that it has loaded by
+that edge, that edge included, still reaches the compute domain for one handshake after
+the reset ends, because the reset can cut a request that the compute domain has already
+sampled, and the first request after the reset therefore carries the loaded word again.
+Until the default has crossed, within 40 cycles of cfg_clk after the reset ends, a
+symbol that starts therefore takes the configuration that the compute domain held when
+the reset began or such a write, which can have been made a few cycles before the
+reset. The exception is a reset that comes before the configuration domain has stayed out
 of reset for 40 cycles of cfg_clk since power-up, after which the compute domain can
 take an undefined configuration for one handshake. Status registers read 0 until the
 handshake has refreshed them.
@@ -361,7 +386,9 @@ est_sop while a symbol is in process            waits (est_ready low) until it c
                                                 or times out
 est_sop in the cycle of a symbol's start or     the symbol is closed by the new packet
 the cycle after
-start mark in the same cycle as est_sop         counts as arriving before est_sop
+start mark in the same cycle as est_sop         belongs to the new packet, whatever
+                                                its stream's state
+word without a mark in the cycle of est_sop     dropped
 FFT word against an unread word of a started    waits (fft_ready low)
 symbol
 symbol start and first FFT word of n+2 in one   the symbol is late
@@ -369,11 +396,14 @@ cycle
 late symbol's phase or decoded words after it   accepted and dropped
 is declared late
 start mark before its packet's est_sop          the word is taken and the stream waits
-report queue full at a symbol's end             the report is dropped and counted
+report queue full at a symbol's end             a not-cancelled report waits while the
+                                                report stream moves, a cancelled one is
+                                                dropped and counted (see Reports)
 compute reset during a transfer                 the transfer is lost, the streams
                                                 resynchronize at the next est_sop
 register access across a configuration reset    performed after the reset (see Resets
                                                 alone)
-CONFIG write a few cycles before a              discarded unless the compute domain took
-configuration reset                             it before the reset (see Resets alone)
+CONFIG write a few cycles before a              discarded unless the crossing loaded it
+configuration reset                             by the reset's first edge (see Resets
+                                                alone)
 ==============================================  =========================================

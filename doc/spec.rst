@@ -244,15 +244,21 @@ and symbols, Symbol start, lateness and completion, Timeout and Reports. In shor
   internal SRAM write. A late symbol's decoded words and phase are accepted and
   dropped.
 * fft_ready falls when the next FFT word would overwrite a word of a started symbol
-  that has not been read. A started symbol is never overrun.
-* est_ready is low while a symbol has started and not completed, so a packet's
-  estimates are never replaced under a symbol that uses them.
-* A symbol that has not issued its last tone 16,384 cycles after it became the
-  symbol in process is closed as timed out. This bounds the FFT's stall at one
-  symbol's process time, 16,384 + 40 cycles (14.6 us).
-* Reports leave in symbol order through a queue of four. A not-cancelled report
-  waits behind an earlier symbol's report, and a report that finds the queue full
-  is dropped and counted.
+  that has not been read. A symbol counts as started for this check in its start
+  cycle, one cycle before the tone buffer sets its guard, so a started symbol is
+  never overrun.
+* est_ready is low while a symbol has started and neither completed nor timed out,
+  so a packet's estimates are never replaced under a symbol that uses them.
+* A symbol that has not launched its last tone (started its buffer, estimate and
+  mapper reads) 16,384 cycles after it became the symbol in process is closed as
+  timed out. Apart from a start mark that waits for its packet's est_sop, this
+  bounds the FFT's stall at one symbol's process time, 16,384 + 40 cycles (14.6 us).
+* Reports leave in symbol order through a queue of four. A cancelled report holds
+  its place while it waits for its bins. A not-cancelled report that finds the
+  queue full waits at the head of the symbol table while the report stream moves,
+  and is dropped only once rpt_ready has refused a beat or while a completed symbol
+  is on its way to the head. A cancelled report that finds the queue full is
+  dropped. Every drop is counted.
 
 The configuration is sampled at the first tone issue of each symbol and travels
 with it. The lanes switch to a new lane shift at their first product of the new
@@ -310,7 +316,11 @@ Each is a free-running four-phase handshake. The source holds the whole word sta
 while its request is high, and the destination captures it when the synchronized
 request arrives. Because the handshake runs all the time and restarts after either
 reset, each side converges to the other's current value whichever domain was reset,
-independent of the write history. Each crossing is constrained with set_max_delay -ignore_clock_latency
+independent of the write history. The held word has no reset, and its load enable
+takes only registered terms of the source side, never the source reset, which is
+asserted asynchronously and would otherwise reach the enable inside the setup window
+and load part of a word. A word loaded at the edge at which the source reset begins is
+therefore loaded whole and crosses once after the reset. Each crossing is constrained with set_max_delay -ignore_clock_latency
 of one compute period and set_false_path -hold.
 
 rst_n resets the compute domain and cfg_rst_n the configuration domain. Both assert
@@ -318,8 +328,8 @@ asynchronously at the pin and are released through reset_sync in their own domai
 Behind the synchronizer every flip-flop uses a synchronous reset, because the only
 ASAP7 scan flop (SDFHx1) has no asynchronous one. Control registers are reset. Pure
 data registers whose content is never used before it is written (register-file
-entries, pipeline data words, SRAM pin data) are not. Every clock gate's enable
-includes its domain's reset, so the flops behind a closed gate are reset as well.
+entries, pipeline data words, SRAM pin data) are not. No flop behind a clock gate
+has a reset. Gated flops hold data, which control flops on the ungated clock qualify.
 What a reset of one domain alone does at the ports is given in the interface
 specification, section Resets alone.
 
