@@ -37,7 +37,7 @@ place: $(BUILD_DIR)/5_place.odb
 cts: $(BUILD_DIR)/6_cts.odb
 shift-hold: $(BUILD_DIR)/6_1_shift_hold.odb
 route: $(BUILD_DIR)/7_route.odb
-eco: $(BUILD_DIR)/7_8_eco.odb
+eco: $(BUILD_DIR)/7_9_eco.odb
 final: $(BUILD_DIR)/6_final.odb
 
 # Input stamps
@@ -83,8 +83,12 @@ $(STAMP_DIR)/eco4_repair: $(BUILD_DIR)/7_5_eco.odb FORCE
 	$(call stamp,$(BUILD_DIR)/7_5_eco.odb flow/pin_clearance.tcl $(FLOW_COMMON))
 $(STAMP_DIR)/eco4: $(BUILD_DIR)/7_6_repaired.odb FORCE
 	$(call stamp,$(BUILD_DIR)/7_6_repaired.odb flow/eco_route.tcl flow/reports.tcl $(FLOW_COMMON),$(ROUTE_THREADS))
-$(STAMP_DIR)/final: $(BUILD_DIR)/7_8_eco.odb FORCE
-	$(call stamp,$(BUILD_DIR)/7_8_eco.odb flow/final.tcl flow/gds.py $(FLOW_COMMON))
+$(STAMP_DIR)/eco_slew_repair: $(BUILD_DIR)/7_8_eco.odb FORCE
+	$(call stamp,$(BUILD_DIR)/7_8_eco.odb $(BUILD_DIR)/7_8_eco.spef flow/clock_slew.tcl $(FLOW_COMMON))
+$(STAMP_DIR)/eco_slew: $(BUILD_DIR)/7_9_repaired.odb FORCE
+	$(call stamp,$(BUILD_DIR)/7_9_repaired.odb $(BUILD_DIR)/7_9_action.txt flow/eco_route.tcl flow/reports.tcl $(FLOW_COMMON),$(ROUTE_THREADS))
+$(STAMP_DIR)/final: $(BUILD_DIR)/7_9_eco.odb FORCE
+	$(call stamp,$(BUILD_DIR)/7_9_eco.odb flow/final.tcl flow/gds.py $(FLOW_COMMON))
 
 # Stages
 
@@ -199,6 +203,26 @@ TIMED_eco6_repair = $(call TIMED,eco6_repair)
 TIMED_eco6_route = $(call TIMED,eco6_route)
 $(eval $(call close_round,7_7,5,7_6_eco))
 $(eval $(call close_round,7_8,6,7_7_eco))
+
+# Clock slew at the register clock pins (flow/clock_slew.tcl): a leaf net
+# with a register over the slew target at TT gets a buffer beside it, and
+# the touched nets are rerouted; a database without one passes on unchanged.
+$(BUILD_DIR)/7_9_repaired.odb: $(STAMP_DIR)/eco_slew_repair
+	@mkdir -p $(LOG_DIR) $(REPORTS_DIR)
+	rm -f $(BUILD_DIR)/7_9_action.txt
+	$(call TIMED,eco_slew_repair) env ECO_FROM=7_8_eco ECO_STAGE=7_9 $(OPENROAD) flow/clock_slew.tcl 2>&1 \
+	  | tee $(LOG_DIR)/7_9_repaired.log
+	read action rest < $(BUILD_DIR)/7_9_action.txt; \
+	if [ "$$action" = unchanged ]; then cp $(BUILD_DIR)/7_8_eco.odb $@; fi
+
+$(BUILD_DIR)/7_9_eco.odb: $(STAMP_DIR)/eco_slew
+	read action rest < $(BUILD_DIR)/7_9_action.txt; \
+	if [ "$$action" = unchanged ]; then \
+	  cp $(BUILD_DIR)/7_8_eco.odb $@ && cp $(BUILD_DIR)/7_8_eco.spef $(BUILD_DIR)/7_9_eco.spef; \
+	else \
+	  $(call TIMED,eco_slew_route) env ECO_STAGE=7_9 NUM_THREADS=$(ROUTE_THREADS) openroad -no_init -exit \
+	    -threads $(ROUTE_THREADS) flow/eco_route.tcl 2>&1 | tee $(LOG_DIR)/7_9_eco.log; \
+	fi
 
 # The final database, DEF, netlist and GDS come from one stage.
 $(BUILD_DIR)/6_final.odb: $(STAMP_DIR)/final

@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] reports.tcl]
 
 set ::clock_tree_built 1
-load_checkpoint 7_8_eco
+load_checkpoint 7_9_eco
 
 # The pin clearances of the fourth eco round have served the router. They go,
 # so that the abstract shows the space above each pin as free.
