@@ -9,7 +9,7 @@ instances are independent. Each has its own streams, resets and register port, a
 both can run on the same clk and cfg_clk. Both are built with the same LANES, which
 software can read in the LANES register.
 
-The views now in handoff/ are built from the final database of run release-7,
+The views now in handoff/ are built from the final database of run release-10,
 which its sign-off run judged; every item that it still misses is listed
 under Open items at the end.
 
@@ -116,15 +116,15 @@ scan, shift mode        scan_*, and every port in shift     both       2.0 ns
 ======================  ==================================  =========  ==========
 
 The budgets assume that the SoC's registers at the other end of each port are
-clocked at that mean arrival. On the hand-off database (run release-7, extracted)
+clocked at that mean arrival. On the hand-off database (run release-10, extracted)
 the mean arrival after the clock pin is:
 
 ==========  =========  ==========  ==========
 clock       mode       SS          FF
 ==========  =========  ==========  ==========
-clk         func       334.7 ps    225.7 ps
-clk         shift      322.7 ps    215.3 ps
-cfg_clk     both       317.7 ps    195.6 ps
+clk         func       344.8 ps    230.7 ps
+clk         shift      333.9 ps    222.4 ps
+cfg_clk     both       335.3 ps    209.5 ps
 ==========  =========  ==========  ==========
 
 The SoC's clock tree must therefore reach the block's clk and cfg_clk pins that
@@ -221,7 +221,7 @@ Scan
 ----
 
 The block has 16 scan chains on scan_in[15:0] and scan_out[15:0], with scan_en, all
-on the south edge. In run release-7 the chains hold 854 to 855 flops each, so one load
+on the south edge. In run release-10 the chains hold 854 to 855 flops each, so one load
 takes 855 cycles (8.6 us at 100 MHz). The order of the flops comes from the hand-off
 netlist, since the flow stitches the chains after placement.
 
@@ -240,8 +240,8 @@ Power and bumps
 ---------------
 
 At the typical corner, with the activity of the bench's workload run and each SRAM
-taken at 3 mW, one instance draws 72.8 mW (sign-off of run release-7), so the two
-instances draw about 146 mW.
+taken at 3 mW, one instance draws 72.7 mW (sign-off of run release-10), so the two
+instances draw about 145 mW.
 
 The block is fed only from the SoC's bumps on its M9 straps, and the SoC must
 provide this bump map over each instance:
@@ -257,8 +257,8 @@ y = 15.8, 65.8, 115.8, 165.8 and 215.8 um, so each rail reaches within about 30 
 of every edge. The sign-off configuration lists the points after each has moved
 onto its strap.
 
-With this map the static drop of release-7's layout at the workload's power is
-2.34% on VDD and 2.40% on VSS, against 3% (sign-off of run release-7). That 3% is the block's share
+With this map the static drop of release-10's layout at the workload's power is
+2.42% on VDD and 2.39% on VSS, against 3% (sign-off of run release-10). That 3% is the block's share
 only, from its M9 straps down to the cells. The drop in the SoC's grid, bumps and
 package adds to it, so the SoC's budget down to the block's M9 must leave room for
 it. A coarser map or a different feed needs the block's drop judged again with the
@@ -267,16 +267,16 @@ real feed points.
 Open items and estimates
 ------------------------
 
-The sign-off of run release-7 gave SIGNOFF PASS, with setup +9.73 ps at SS
-and hold +2.01 ps at FF. The hand-off still carries these items (signoff/pending
+The sign-off of run release-10 gave SIGNOFF PASS, with setup +6.06 ps at SS
+and hold +6.86 ps at FF. The hand-off still carries these items (signoff/pending
 and the run records):
 
 - The clk tree misses two of the plan's budgets at SS (own check on the final
-  database of run release-7, with extracted wires): the latest flop's insertion
-  delay is 366.3 ps against 300 ps, and the spread over every flop is 50.7 ps
+  database of run release-10, with extracted wires): the latest flop's insertion
+  delay is 382.0 ps against 300 ps, and the spread over every flop is 56.3 ps
   against 40 ps. Timing closes with both, and the port registers pass the
   sign-off's skew check against the mean arrival that the budgets count from
-  (18.4 ps at SS against 44.4 ps).
+  (13.0 ps at SS against 44.4 ps).
 - clk, rst_n, cfg_clk and cfg_rst_n lie within 0.3 um of each other on the
   south edge. The abstract leaves a way into each of them (the flow keeps the
   layer above every boundary pin free of the block's wires, 1.4 um into the
@@ -285,7 +285,7 @@ and the run records):
   derate, so every internal timing figure that passes through an SRAM is an
   estimate. It also has no layout, so its eight cells in the GDS are empty.
 - The power figure rests on the assumed 3 mW for each SRAM.
-- The block's hold slack is a few ps (2.01 ps at FF; 3.33 ps in release-6),
-  and its setup slack varies between builds of the same flow (+9.73 ps in
-  release-7, +0.23 ps in release-6). Flat timing of the SoC with two instances has
+- The block's hold slack is a few ps (6.86 ps at FF in release-10, 2.01 ps in
+  release-7), and its setup slack varies between builds (+6.06 ps in
+  release-10, +9.73 ps in release-7, +0.23 ps in release-6). Flat timing of the SoC with two instances has
   not been run; leave a few ps of hold margin at the block's ports.

@@ -332,3 +332,12 @@ ImageMagick's convert (half size, 128 colours).
      - 23,500 um2 of cells, taps and macros
      - 56.84%
      - `release-9.rst <release-9.rst>`_
+   * - release-10
+     - 660c653 (RTL and flow of the repairs after release 1.2) from an empty folder; clock-slew stage 253a16d; signed off at 7609eb3
+     - make signoff in full: SIGNOFF PASS, 30 checks passed (a first make signoff at d0aca4b failed the clock slew of two pins, mended by the new eco stage)
+     - +6.06
+     - 0
+     - 0; hold +6.86 ps
+     - 83,317 with taps and macros
+     - 56.79%
+     - `release-10.rst <release-10.rst>`_
