@@ -21,6 +21,7 @@ module handshake_sync #(
   logic             request_seen;
   logic             acknowledge_seen;
   logic             resend;
+  logic             unsent;
   logic             load;
   logic             take;
   logic             skip;
@@ -39,7 +40,20 @@ module handshake_sync #(
   // been acknowledged. The held word has no reset, so its enable takes only
   // registered terms: the reset arrives asynchronously and would otherwise
   // reach the enable inside the flops' setup window and load part of a word.
-  assign load = ~request & ~acknowledge_seen & ~resend;
+  //
+  // The source word's own flops take the same reset synchronously, and a reset
+  // edge that reaches them inside a cycle can leave the word torn, part reset
+  // and part written, until the next edge. The held word loaded after that
+  // edge is then torn too. The reset reaches every flop of the domain within
+  // one period of the first, since its release is timed in one period, so it
+  // stops the request that would carry that word. unsent marks a held word
+  // that no request has carried. Such a word cannot have been sampled by the
+  // destination, so it is loaded again at every edge until a request carries
+  // it, and the word that the first request after a reset carries is either
+  // one that an earlier request carried or one loaded at that request's edge,
+  // whole. unsent has no reset and takes only registered terms, as the held
+  // word does.
+  assign load = ~request & ~acknowledge_seen & (~resend | unsent);
 
   always_ff @(posedge source_clk) begin
     if (!source_rst_n) begin
@@ -56,6 +70,11 @@ module handshake_sync #(
   always_ff @(posedge source_clk) begin
     if (load) begin
       held_data <= source_data;
+    end
+    if (load) begin
+      unsent <= 1'b1;
+    end else if (request) begin
+      unsent <= 1'b0;
     end
   end
 

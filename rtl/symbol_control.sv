@@ -894,12 +894,16 @@ module symbol_control (
   // A word may overwrite its location unless a started symbol from an earlier pass
   // through the pair still has to read it. The buffer sets a guard at the end of
   // its symbol's start cycle, so a symbol starting in this cycle counts as guarded
-  // with no word read, against every position of a later symbol in its pair.
-  function automatic logic location_free(input logic pair, input logic [8:0] word, input logic begun);
+  // with no word read, against every position of a later symbol in its pair. The
+  // positions of the starting symbol itself are its own words, whatever the
+  // stream's state in the start cycle, so number, the symbol that the position
+  // belongs to, is compared with the starting symbol's.
+  function automatic logic location_free(input logic pair, input logic [8:0] word, input logic begun,
+                                         input logic [15:0] number);
     logic older;
     logic starting;
     older = guard[pair] & (~begun | ~guard_current[pair]);
-    starting = hold_set & (hold_pair == pair);
+    starting = hold_set & (hold_pair == pair) & (number != start_number);
     return (~older | (guard_words[pair] > word)) & ~(starting & ~begun);
   endfunction
 
@@ -911,9 +915,10 @@ module symbol_control (
     began = (fft_mode == STREAM_ACTIVE) & (fft_tone != 10'd0) & ~packet_switch;
     began_base = began & ~fft_wrapped;
     began_after = began_base & (base_tone != 10'd1023);
-    base_safe = location_free(base_pair, base_tone[9:1], began_base);
+    base_safe = location_free(base_pair, base_tone[9:1], began_base, fft_symbol_next);
     after_word = base_tone[9:1] + 9'(base_tone[0]);
-    after_safe = location_free((base_tone == 10'd1023) ? ~base_pair : base_pair, after_word, began_after);
+    after_safe = location_free((base_tone == 10'd1023) ? ~base_pair : base_pair, after_word, began_after,
+                               fft_symbol_next + 16'(base_tone == 10'd1023));
     case (fft_mode_next)
       STREAM_DROP:   fft_ready_next = 1'b1;
       STREAM_ARMED:  fft_ready_next = table_room;
