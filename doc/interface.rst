@@ -353,11 +353,14 @@ progress is cut.
 A configuration reset alone returns CONFIG and SCRATCH to their reset values, and a
 symbol in process keeps the configuration it started with. The configuration crossing
 loads the current CONFIG word at the start of each handshake, every few cycles of
-cfg_clk. A CONFIG write that it has not loaded when the reset begins, at the first
-rising edge of cfg_clk with cfg_rst_n low, is discarded. A write that it has loaded by
-that edge, that edge included, still reaches the compute domain for one handshake after
-the reset ends, because the reset can cut a request that the compute domain has already
-sampled, and the first request after the reset therefore carries the loaded word again.
+cfg_clk, at the edge that raises its request. The reset begins at the first rising
+edge of cfg_clk with cfg_rst_n low. A CONFIG write that the crossing loaded before
+that edge still reaches the compute domain for one handshake after the reset ends,
+because the reset can cut a request that the compute domain has already sampled, and
+the first request after the reset therefore carries the loaded word again. A write
+that it loads at that edge crosses in the same way if its request rises, and is
+discarded if the reset stops the request, since the crossing then loads again until a
+request carries a word. A write that it has not loaded by that edge is discarded.
 Until the default has crossed, within 40 cycles of cfg_clk after the reset ends, a
 symbol that starts therefore takes the configuration that the compute domain held when
 the reset began or such a write, which can have been made a few cycles before the
@@ -403,7 +406,9 @@ compute reset during a transfer                 the transfer is lost, the stream
                                                 resynchronize at the next est_sop
 register access across a configuration reset    performed after the reset (see Resets
                                                 alone)
-CONFIG write a few cycles before a              discarded unless the crossing loaded it
-configuration reset                             by the reset's first edge (see Resets
-                                                alone)
+CONFIG write a few cycles before a              crosses once after the reset if the
+configuration reset                             crossing loaded it before the reset's
+                                                first edge, or at that edge with its
+                                                request raised, else discarded (see
+                                                Resets alone)
 ==============================================  =========================================

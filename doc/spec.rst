@@ -245,8 +245,8 @@ and symbols, Symbol start, lateness and completion, Timeout and Reports. In shor
   dropped.
 * fft_ready falls when the next FFT word would overwrite a word of a started symbol
   that has not been read. A symbol counts as started for this check in its start
-  cycle, one cycle before the tone buffer sets its guard, so a started symbol is
-  never overrun.
+  cycle, one cycle before the tone buffer sets its guard, against the words of later
+  symbols, so a started symbol is never overrun and its own words are never held.
 * est_ready is low while a symbol has started and neither completed nor timed out,
   so a packet's estimates are never replaced under a symbol that uses them.
 * A symbol that has not launched its last tone (started its buffer, estimate and
@@ -319,8 +319,15 @@ reset, each side converges to the other's current value whichever domain was res
 independent of the write history. The held word has no reset, and its load enable
 takes only registered terms of the source side, never the source reset, which is
 asserted asynchronously and would otherwise reach the enable inside the setup window
-and load part of a word. A word loaded at the edge at which the source reset begins is
-therefore loaded whole and crosses once after the reset. Each crossing is constrained with set_max_delay -ignore_clock_latency
+and load part of a word. The source word itself (CONFIG, the status registers) takes
+the same reset synchronously, and a reset that reaches some of its bits at one edge
+and the rest at the next leaves it torn for a cycle. The held word is loaded at the
+edge that raises the request, so a torn word can only be loaded at an edge whose
+request the reset stops. A held word that no request has carried (flag unsent) is
+loaded again at every edge until a request carries one, and a word that a request
+carried before the reset crosses once more after it. This relies on the reset
+reaching every flop of the domain within one clock period, which holds because its
+release over the same nets is timed in one period. Each crossing is constrained with set_max_delay -ignore_clock_latency
 of one compute period and set_false_path -hold.
 
 rst_n resets the compute domain and cfg_rst_n the configuration domain. Both assert
