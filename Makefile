@@ -278,13 +278,14 @@ formal:
 	grep -q "ERROR: Found [0-9]* unproven" build/formal/push_symbol_broken/equiv.log
 
 # Source resets of the two crossings around a held-word load, then the same
-# testbench on a copy whose load enable takes the asynchronous source reset,
-# which must fail
+# testbench on two copies that must fail: one whose load enable takes the
+# asynchronous source reset, and one whose held word is not loaded again
+# after a reset edge has torn its source word
 CROSSING_DIR := build/crossing_test
 CROSSING_SOURCES := rtl/reset_sync.sv rtl/sync_2ff.sv tb/handshake_reset_tb.sv
 
 crossing-test:
-	@mkdir -p $(CROSSING_DIR)/async_load
+	@mkdir -p $(CROSSING_DIR)/async_load $(CROSSING_DIR)/torn_source
 	iverilog -g2012 -o $(CROSSING_DIR)/crossing.vvp rtl/handshake_sync.sv $(CROSSING_SOURCES)
 	timeout 120 vvp -n $(CROSSING_DIR)/crossing.vvp > $(CROSSING_DIR)/crossing.log
 	tail -1 $(CROSSING_DIR)/crossing.log | grep -x 'CROSSING PASS'
@@ -294,6 +295,12 @@ crossing-test:
 	  $(CROSSING_SOURCES)
 	timeout 120 vvp -n $(CROSSING_DIR)/async_load/crossing.vvp > $(CROSSING_DIR)/async_load/crossing.log
 	tail -1 $(CROSSING_DIR)/async_load/crossing.log | grep '^CROSSING FAIL: load changed between source clock edges'
+	sed -f tests/cases/crossing_torn_source.sed rtl/handshake_sync.sv > $(CROSSING_DIR)/torn_source/handshake_sync.sv
+	grep -qx ' *assign load = ~request & ~acknowledge_seen & ~resend;' $(CROSSING_DIR)/torn_source/handshake_sync.sv
+	iverilog -g2012 -o $(CROSSING_DIR)/torn_source/crossing.vvp $(CROSSING_DIR)/torn_source/handshake_sync.sv \
+	  $(CROSSING_SOURCES)
+	timeout 120 vvp -n $(CROSSING_DIR)/torn_source/crossing.vvp > $(CROSSING_DIR)/torn_source/crossing.log
+	tail -1 $(CROSSING_DIR)/torn_source/crossing.log | grep '^CROSSING FAIL: destination shows a word never written ('
 
 ci:
 	python3 model/test_model.py

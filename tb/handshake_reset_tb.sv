@@ -15,9 +15,16 @@ module handshake_reset_tb;
   localparam logic [79:0] STATUS_OLD = {5{16'h3c5a}};
   localparam logic [79:0] STATUS_NEW = ~STATUS_OLD;
 
+  localparam int CONFIG_SPLIT = 4;
+  localparam int STATUS_SPLIT = 40;
+
   localparam int OFFSET_LIMIT = 300;
   localparam int OFFSET_STEP = 10;
-  localparam int TRIALS = 2 * 2 * (2 * OFFSET_LIMIT / OFFSET_STEP + 1);
+  localparam int OFFSETS = 2 * OFFSET_LIMIT / OFFSET_STEP + 1;
+  localparam int LOAD_EDGE_TRIALS = 2 * 2 * OFFSETS;
+  localparam int SPLIT_ORDERS = 6;
+  localparam int SPLIT_TRIALS = SPLIT_ORDERS * 2 * OFFSETS;
+  localparam int TRIALS = LOAD_EDGE_TRIALS + SPLIT_TRIALS;
 
   // Bounds in cfg_clk cycles unless named for clk
   localparam int CONVERGE_LIMIT = 40;
@@ -61,15 +68,28 @@ module handshake_reset_tb;
     .rst_n_out(config_rst_n)
   );
 
-  // Reset nets into the crossing sources
+  // Reset nets into the sources and crossings
   // A transport delay keeps every edge of the synchronizer output, so the
-  // wire delay of a routed reset net is modelled without filtering.
-  realtime reset_delay = 0.0;
+  // wire delay of a routed reset net is modelled without filtering. Each
+  // source word takes its reset on two nets, one for its low bits and one for
+  // its high bits, so a reset edge can reach part of the word before a clock
+  // edge and the rest after it.
+  realtime low_delay = 0.0;
+  realtime high_delay = 0.0;
+  realtime crossing_delay = 0.0;
+  logic config_low_rst_n;
+  logic config_high_rst_n;
   logic config_crossing_rst_n;
+  logic status_low_rst_n;
+  logic status_high_rst_n;
   logic status_crossing_rst_n;
 
-  always @(config_rst_n) config_crossing_rst_n <= #(reset_delay) config_rst_n;
-  always @(compute_rst_n) status_crossing_rst_n <= #(reset_delay) compute_rst_n;
+  always @(config_rst_n) config_low_rst_n <= #(low_delay) config_rst_n;
+  always @(config_rst_n) config_high_rst_n <= #(high_delay) config_rst_n;
+  always @(config_rst_n) config_crossing_rst_n <= #(crossing_delay) config_rst_n;
+  always @(compute_rst_n) status_low_rst_n <= #(low_delay) compute_rst_n;
+  always @(compute_rst_n) status_high_rst_n <= #(high_delay) compute_rst_n;
+  always @(compute_rst_n) status_crossing_rst_n <= #(crossing_delay) compute_rst_n;
 
   // Source registers
   logic       config_write = 1'b0;
@@ -80,20 +100,38 @@ module handshake_reset_tb;
   logic [79:0] status_word;
 
   always_ff @(posedge cfg_clk) begin
-    if (!config_rst_n) begin
-      config_source <= CONFIG_RESET;
+    if (!config_low_rst_n) begin
+      config_source[CONFIG_SPLIT-1:0] <= CONFIG_RESET[CONFIG_SPLIT-1:0];
     end else if (config_write) begin
-      config_source <= config_write_data;
+      config_source[CONFIG_SPLIT-1:0] <= config_write_data[CONFIG_SPLIT-1:0];
+    end
+    if (!config_high_rst_n) begin
+      config_source[8:CONFIG_SPLIT] <= CONFIG_RESET[8:CONFIG_SPLIT];
+    end else if (config_write) begin
+      config_source[8:CONFIG_SPLIT] <= config_write_data[8:CONFIG_SPLIT];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!compute_rst_n) begin
-      status_word <= STATUS_RESET;
+    if (!status_low_rst_n) begin
+      status_word[STATUS_SPLIT-1:0] <= STATUS_RESET[STATUS_SPLIT-1:0];
     end else if (status_write) begin
-      status_word <= status_write_data;
+      status_word[STATUS_SPLIT-1:0] <= status_write_data[STATUS_SPLIT-1:0];
+    end
+    if (!status_high_rst_n) begin
+      status_word[79:STATUS_SPLIT] <= STATUS_RESET[79:STATUS_SPLIT];
+    end else if (status_write) begin
+      status_word[79:STATUS_SPLIT] <= status_write_data[79:STATUS_SPLIT];
     end
   end
+
+  function automatic logic config_written(input logic [8:0] word);
+    return word === CONFIG_RESET || word === CONFIG_OLD || word === CONFIG_NEW;
+  endfunction
+
+  function automatic logic status_written(input logic [79:0] word);
+    return word === STATUS_RESET || word === STATUS_OLD || word === STATUS_NEW;
+  endfunction
 
   // Crossings
   logic [8:0]  config_word;
@@ -159,27 +197,26 @@ module handshake_reset_tb;
     end
   end
 
-  // Whole words
-  always @(u_config_sync.held_data) begin
-    if (monitor_on && u_config_sync.held_data !== CONFIG_RESET && u_config_sync.held_data !== CONFIG_OLD
-        && u_config_sync.held_data !== CONFIG_NEW) begin
-      report_error("held word was never presented at the source",
+  // The held word may be torn while no request carries it, so it is checked only under a request.
+  always @(posedge cfg_clk) begin
+    if (monitor_on && u_config_sync.request === 1'b1 && !config_written(u_config_sync.held_data)) begin
+      report_error("request carried a word never written",
                    $sformatf("configuration crossing, held %h", u_config_sync.held_data));
     end
   end
 
-  always @(u_status_sync.held_data) begin
-    if (monitor_on && u_status_sync.held_data !== STATUS_RESET && u_status_sync.held_data !== STATUS_OLD
-        && u_status_sync.held_data !== STATUS_NEW) begin
-      report_error("held word was never presented at the source",
+  always @(posedge clk) begin
+    if (monitor_on && u_status_sync.request === 1'b1 && !status_written(u_status_sync.held_data)) begin
+      report_error("request carried a word never written",
                    $sformatf("status crossing, held %h", u_status_sync.held_data));
     end
   end
 
+  // Destination words
   logic settled = 1'b0;
 
   always @(config_word) begin
-    if (monitor_on && config_word !== CONFIG_RESET && config_word !== CONFIG_OLD && config_word !== CONFIG_NEW) begin
+    if (monitor_on && !config_written(config_word)) begin
       report_error("destination shows a word never written", $sformatf("config_word %h", config_word));
     end
     if (monitor_on && settled) begin
@@ -188,8 +225,7 @@ module handshake_reset_tb;
   end
 
   always @(status_destination) begin
-    if (monitor_on && status_destination !== STATUS_RESET && status_destination !== STATUS_OLD
-        && status_destination !== STATUS_NEW) begin
+    if (monitor_on && !status_written(status_destination)) begin
       report_error("destination shows a word never written",
                    $sformatf("status_destination %h", status_destination));
     end
@@ -246,6 +282,35 @@ module handshake_reset_tb;
     status_write <= 1'b0;
   endtask
 
+  // Old word across
+  task automatic config_old_crossed(input string trial);
+    int cycles;
+
+    config_register_write(CONFIG_OLD);
+    cycles = 0;
+    while (config_word !== CONFIG_OLD && cycles < CONVERGE_LIMIT) begin
+      @(posedge cfg_clk);
+      cycles++;
+    end
+    if (config_word !== CONFIG_OLD) begin
+      report_error("old word did not cross", trial);
+    end
+  endtask
+
+  task automatic status_old_crossed(input string trial);
+    int cycles;
+
+    status_register_write(STATUS_OLD);
+    cycles = 0;
+    while (status_destination !== STATUS_OLD && cycles < CONVERGE_LIMIT) begin
+      @(posedge cfg_clk);
+      cycles++;
+    end
+    if (status_destination !== STATUS_OLD) begin
+      report_error("old word did not cross", trial);
+    end
+  endtask
+
   // Configuration reset trial
   // The reset pin falls offset ps from the cfg_clk edge at which the new
   // word's load is high.
@@ -255,15 +320,7 @@ module handshake_reset_tb;
     int      cycles;
     realtime load_edge;
 
-    config_register_write(CONFIG_OLD);
-    cycles = 0;
-    while (config_word !== CONFIG_OLD && cycles < CONVERGE_LIMIT) begin
-      @(posedge cfg_clk);
-      cycles++;
-    end
-    if (config_word !== CONFIG_OLD) begin
-      report_error("old word did not cross", $sformatf("configuration, offset %0d ps", offset));
-    end
+    config_old_crossed($sformatf("configuration, offset %0d ps", offset));
 
     config_register_write(CONFIG_NEW);
     #(SETTLE_STEP);
@@ -306,15 +363,7 @@ module handshake_reset_tb;
     int      cycles;
     realtime load_edge;
 
-    status_register_write(STATUS_OLD);
-    cycles = 0;
-    while (status_destination !== STATUS_OLD && cycles < CONVERGE_LIMIT) begin
-      @(posedge cfg_clk);
-      cycles++;
-    end
-    if (status_destination !== STATUS_OLD) begin
-      report_error("old word did not cross", $sformatf("status, offset %0d ps", offset));
-    end
+    status_old_crossed($sformatf("status, offset %0d ps", offset));
 
     status_register_write(STATUS_NEW);
     #(SETTLE_STEP);
@@ -350,6 +399,130 @@ module handshake_reset_tb;
     wait_settled("compute", status_settle_most);
   endtask
 
+  // Split reset trials
+  // The reset pin falls offset ps from the source edge X at which
+  // acknowledge_seen falls, one edge before the new word's load. A reset that
+  // reaches part of the source word before X and the crossing after it leaves
+  // a torn word at the source when the held register loads. X is the second
+  // source edge after the destination drops acknowledge, so it is known
+  // before the pin has to fall.
+  int config_torn_source = 0;
+  int config_torn_held = 0;
+
+  task automatic config_split_trial(input int offset);
+    realtime edge_before_load;
+
+    config_old_crossed($sformatf("configuration, split reset, offset %0d ps", offset));
+
+    config_register_write(CONFIG_NEW);
+    @(negedge u_config_sync.acknowledge);
+    @(posedge cfg_clk);
+    #(SETTLE_STEP);
+    edge_before_load = config_edge_time + CONFIG_PERIOD;
+    if (u_config_sync.acknowledge_seen !== 1'b1 || config_source !== CONFIG_NEW) begin
+      report_error("new word was not at the source before the predicted edge",
+                   $sformatf("configuration, split reset, offset %0d ps", offset));
+    end
+
+    if (offset <= 0) begin
+      #(edge_before_load + offset - $realtime);
+      cfg_rst_n = 1'b0;
+    end
+    #(edge_before_load + SETTLE_STEP - $realtime);
+    if (u_config_sync.acknowledge_seen !== 1'b0) begin
+      report_error("acknowledge_seen did not fall at the predicted edge",
+                   $sformatf("configuration, split reset, offset %0d ps", offset));
+    end
+    if (!config_written(config_source)) begin
+      config_torn_source++;
+    end
+    if (offset > 0) begin
+      #(edge_before_load + offset - $realtime);
+      cfg_rst_n = 1'b0;
+    end
+    #(edge_before_load + CONFIG_PERIOD + SETTLE_STEP - $realtime);
+    if (!config_written(u_config_sync.held_data)) begin
+      config_torn_held++;
+    end
+
+    #(3 * CONFIG_PERIOD + 1234.5);
+    cfg_rst_n = 1'b1;
+    wait (config_rst_n === 1'b1);
+    wait_settled("configuration", config_settle_most);
+  endtask
+
+  int status_torn_source = 0;
+  int status_torn_held = 0;
+
+  task automatic status_split_trial(input int offset);
+    realtime edge_before_load;
+
+    status_old_crossed($sformatf("status, split reset, offset %0d ps", offset));
+
+    status_register_write(STATUS_NEW);
+    @(negedge u_status_sync.acknowledge);
+    @(posedge clk);
+    #(SETTLE_STEP);
+    edge_before_load = compute_edge_time + COMPUTE_PERIOD;
+    if (u_status_sync.acknowledge_seen !== 1'b1 || status_word !== STATUS_NEW) begin
+      report_error("new word was not at the source before the predicted edge",
+                   $sformatf("status, split reset, offset %0d ps", offset));
+    end
+
+    if (offset <= 0) begin
+      #(edge_before_load + offset - $realtime);
+      rst_n = 1'b0;
+    end
+    #(edge_before_load + SETTLE_STEP - $realtime);
+    if (u_status_sync.acknowledge_seen !== 1'b0) begin
+      report_error("acknowledge_seen did not fall at the predicted edge",
+                   $sformatf("status, split reset, offset %0d ps", offset));
+    end
+    if (!status_written(status_word)) begin
+      status_torn_source++;
+    end
+    if (offset > 0) begin
+      #(edge_before_load + offset - $realtime);
+      rst_n = 1'b0;
+    end
+    #(edge_before_load + COMPUTE_PERIOD + SETTLE_STEP - $realtime);
+    if (!status_written(u_status_sync.held_data)) begin
+      status_torn_held++;
+    end
+
+    #(5 * COMPUTE_PERIOD + 123.4);
+    rst_n = 1'b1;
+    wait (compute_rst_n === 1'b1);
+    wait_settled("compute", status_settle_most);
+  endtask
+
+  // Trial bookkeeping
+  int trials = 0;
+  int failed_trials = 0;
+  int errors_before = 0;
+
+  task automatic end_trial();
+    trials++;
+    if (error_count > errors_before) begin
+      failed_trials++;
+    end
+    errors_before = error_count;
+  endtask
+
+  task automatic split_sweep(input realtime low, input realtime high, input realtime crossing);
+    low_delay = low;
+    high_delay = high;
+    crossing_delay = crossing;
+    for (int offset = -OFFSET_LIMIT; offset <= OFFSET_LIMIT; offset += OFFSET_STEP) begin
+      config_split_trial(offset);
+      end_trial();
+    end
+    for (int offset = -OFFSET_LIMIT; offset <= OFFSET_LIMIT; offset += OFFSET_STEP) begin
+      status_split_trial(offset);
+      end_trial();
+    end
+  endtask
+
   // Watchdog
   initial begin
     #(1.0e9);
@@ -358,7 +531,6 @@ module handshake_reset_tb;
   end
 
   // Sequence
-  int trials = 0;
   int delay_index;
 
   initial begin
@@ -375,23 +547,36 @@ module handshake_reset_tb;
     end
     monitor_on = 1'b1;
 
+    // Whole source words, crossing reset at 0 and 150 ps
     for (delay_index = 0; delay_index < 2; delay_index++) begin
-      reset_delay = delay_index * 150.0;
+      crossing_delay = delay_index * 150.0;
       for (int offset = -OFFSET_LIMIT; offset <= OFFSET_LIMIT; offset += OFFSET_STEP) begin
         config_trial(offset);
-        trials++;
+        end_trial();
       end
       for (int offset = -OFFSET_LIMIT; offset <= OFFSET_LIMIT; offset += OFFSET_STEP) begin
         status_trial(offset);
-        trials++;
+        end_trial();
       end
     end
 
-    $display("trials %0d, errors %0d", trials, error_count);
+    // Split source words, every arrival order of low bits, high bits and crossing
+    split_sweep(0.0, 100.0, 150.0);
+    split_sweep(100.0, 0.0, 150.0);
+    split_sweep(0.0, 150.0, 100.0);
+    split_sweep(150.0, 0.0, 100.0);
+    split_sweep(100.0, 150.0, 0.0);
+    split_sweep(150.0, 100.0, 0.0);
+
+    $display("trials %0d, failed %0d, errors %0d", trials, failed_trials, error_count);
     $display("configuration crossing: new word held at the load edge in %0d of %0d trials, settled within %0d cfg_clk cycles",
-             config_new_held, TRIALS / 2, config_settle_most);
+             config_new_held, LOAD_EDGE_TRIALS / 2, config_settle_most);
     $display("status crossing: new word held at the load edge in %0d of %0d trials, settled within %0d cfg_clk cycles",
-             status_new_held, TRIALS / 2, status_settle_most);
+             status_new_held, LOAD_EDGE_TRIALS / 2, status_settle_most);
+    $display("configuration crossing, split reset: source word torn at the edge before the load in %0d of %0d trials, held word torn after it in %0d",
+             config_torn_source, SPLIT_TRIALS / 2, config_torn_held);
+    $display("status crossing, split reset: source word torn at the edge before the load in %0d of %0d trials, held word torn after it in %0d",
+             status_torn_source, SPLIT_TRIALS / 2, status_torn_held);
     if (error_count != 0) begin
       $display("CROSSING FAIL: %s (%0d errors)", first_error, error_count);
     end else if (trials != TRIALS) begin
