@@ -640,22 +640,22 @@ Synthesized size by unit
 The first synthesis replaced the estimate. With three lanes the block's planned
 size is now about 65,000 synthesized and 80,000 placed cells, and it is neither
 padded nor cut to meet the first figure. The table splits the synthesis of run
-release-10 (66,362 standard cells and 13,680 flip-flops, the eight macros aside)
+release-11 (66,645 standard cells and 13,682 flip-flops, the eight macros aside)
 over the units of the estimate. It is made by scripts/unit_sizes.py from the
 synthesized netlist.
 
 =================================================  =======  ===========  =========
 unit                                               planned  synthesized  registers
 =================================================  =======  ===========  =========
-operand register file                              16,000   11,578       1,792
-complex multiplier and subtract                    7,000    7,478        440
-lag lanes (3)                                      12,000   15,525       2,791
-envelope unit                                      6,000    9,457        2,763
+operand register file                              16,000   11,614       1,792
+complex multiplier and subtract                    7,000    7,447        440
+lag lanes (3)                                      12,000   15,684       2,791
+envelope unit                                      6,000    9,458        2,763
 energy accumulators                                2,500    3,698        331
-SRAM control, pin registers and their hold cells   4,500    4,764        2,357
-mapper                                             1,000    2,531        261
-streams, symbol control, registers and crossings   2,500    11,331       2,945
-total                                              51,500   66,362       13,680
+SRAM control, pin registers and their hold cells   4,500    4,631        2,357
+mapper                                             1,000    2,521        261
+streams, symbol control, registers and crossings   2,500    11,592       2,947
+total                                              51,500   66,645       13,682
 =================================================  =======  ===========  =========
 
 A flip-flop is counted with the module that declares its register in the RTL.
