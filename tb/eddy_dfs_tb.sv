@@ -1106,6 +1106,40 @@ module eddy_dfs_tb;
     endcase
   endtask
 
+  // ---------------------------------------------------------------------------
+  // FFT refusals
+
+  // Apart from a waiting start mark and a full symbol table, fft_ready may fall
+  // only for a word that overwrites an unread word of a started symbol, or for the
+  // word before it. A symbol's words count as read once its report is in, which is
+  // late but never early.
+  function automatic bit reported_through(int p, int last);
+    for (int q = 0; q <= p; q++)
+      for (int n = 0; n < symbol_slots; n++)
+        if ((q < p || n <= last) && fft_first[q][n] >= 0 && report_cycle[q][n] < 0 && !drop_seen[q][n])
+          return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic check_fft_refusal();
+    int p;
+    int w;
+    int n;
+    if (!fft_valid || ready_now[FFT] || !rst_n || compute_in_reset || stray_left[FFT] > 0)
+      return;
+    if (stream_state[FFT] != ACTIVE || !job_active[FFT])
+      return;
+    p = stream_packet[FFT];
+    w = word[FFT];
+    if (current_job[FFT].plan != packet_plan[p] || w != stream_index[FFT] ||
+        w + 1 >= stream_words(FFT, packet_plan[p]))
+      return;
+    n = w / TONES;
+    if (reported_through(p, (w + 1) / TONES - 2))
+      fail($sformatf("fft_ready is low at edge %0d for tone %0d of packet %0d symbol %0d (started at %0d), although every symbol that the next two words can overwrite has been reported",
+                     cycle + 1, w % TONES, p, n, symbol_start[p][n]));
+  endtask
+
   always @(negedge clk) begin
     if (reset_request > 0 && rst_n) begin
       rst_n = 1'b0;
@@ -1127,6 +1161,7 @@ module eddy_dfs_tb;
     coordinate_overrun();
     for (int s = 0; s < stream_count; s++)
       drive_stream(s);
+    check_fft_refusal();
   end
 
   task automatic compute_reset(int low_cycles);
@@ -1673,6 +1708,44 @@ module eddy_dfs_tb;
       if (fft_offered[plan][n + 2] != start + 1)
         fail($sformatf("scenario: packet %0d symbol %0d's first FFT word was not offered in the cycle after symbol %0d started",
                        p, n + 2, n));
+    end
+  endtask
+
+  // Each symbol's first FFT word is its last start condition, and the FFT then
+  // offers a word in every cycle. Symbol 2 is held back until symbol 0, whose
+  // words it overwrites, has been reported.
+  int own_plan = -1;
+
+  task automatic run_own_start();
+    own_plan = plan_packet(WORKLOAD, 0, 3);
+    for (int n = 0; n < plan_length[own_plan]; n++)
+      scenario_fate[0][n] = CANCELLED;
+    for (int s = 0; s < stream_count; s++)
+      hold_at[s] = -1;
+    hold_at[FFT] = 0;
+    first_config(own_plan);
+    send_packet(own_plan);
+    for (int n = 0; n < plan_length[own_plan]; n++) begin
+      while (!(waiting_at_hold(FFT) && estimate_done[0] >= 0 && dec_first[0][n] >= 0 && cpe_taken[0][n] >= 0 &&
+               (n < 2 || report_cycle[0][n - 2] >= 0)) && !failed)
+        @(posedge clk);
+      hold_at[FFT] = (n + 1 < plan_length[own_plan]) ? (n + 1) * TONES : -1;
+    end
+  endtask
+
+  task automatic check_own_start();
+    longint start;
+    if (failed)
+      return;
+    for (int n = 0; n < plan_length[own_plan]; n++) begin
+      start = symbol_start[0][n];
+      $display("own_start: symbol %0d offered at %0d and started at %0d, decoded word at %0d, phase at %0d",
+               n, fft_offered[own_plan][n], start, dec_first[0][n], cpe_taken[0][n]);
+      if (start < 0 || start != fft_first[0][n] || start != fft_offered[own_plan][n] || dec_first[0][n] >= start ||
+          cpe_taken[0][n] >= start || estimate_done[0] >= start)
+        fail($sformatf("scenario: symbol %0d was not started by its first FFT word, taken when first offered", n));
+      if (n >= 2 && (report_cycle[0][n - 2] < 0 || report_cycle[0][n - 2] >= start))
+        fail($sformatf("scenario: symbol %0d started before the report of symbol %0d", n, n - 2));
     end
   endtask
 
@@ -2345,13 +2418,14 @@ module eddy_dfs_tb;
       fail("the report of the timed-out packet 1 symbol 1 left before its timeout");
   endtask
 
-  // Second scenario of a run
-  // The first scenario is drained and checked, and a compute reset then clears the
-  // block and the scoreboard, so the second one starts again from packet 0.
+  // Next scenario of a run
+  // The scenario before is drained and checked, and a compute reset then clears the
+  // block and the scoreboard, so the next one starts again from packet 0.
   task automatic next_scenario(string first);
     drain();
     case (first)
       "deadline": check_deadline();
+      "overrun_start": check_overrun_start();
       "abandon": check_abandon();
       default: fail($sformatf("no check for scenario %s", first));
     endcase
@@ -2422,9 +2496,10 @@ module eddy_dfs_tb;
     for (int index = 0; index < case_count; index++)
       if (case_needed[index] && !failed)
         load_case(index);
-    if (test_name == "stalls" || test_name == "modulations" || test_name == "abandon" || test_name == "deadline" ||
-        test_name == "registers")
+    if (test_name == "stalls" || test_name == "modulations" || test_name == "abandon" || test_name == "registers")
       watchdog_limit = 250000;
+    if (test_name == "deadline")
+      watchdog_limit = 300000;
     if (test_name == "reset_config")
       watchdog_limit = 350000;
 
@@ -2444,6 +2519,8 @@ module eddy_dfs_tb;
           run_deadline();
           next_scenario("deadline");
           run_overrun_start();
+          next_scenario("overrun_start");
+          run_own_start();
         end
         "abandon": begin
           run_abandon();
@@ -2467,7 +2544,7 @@ module eddy_dfs_tb;
 
     drain();
     case (test_name)
-      "deadline": check_overrun_start();
+      "deadline": check_own_start();
       "abandon": check_report_queue();
       "timeout": check_timeout();
       "backpressure": begin
