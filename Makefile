@@ -278,29 +278,32 @@ formal:
 	grep -q "ERROR: Found [0-9]* unproven" build/formal/push_symbol_broken/equiv.log
 
 # Source resets of the two crossings around a held-word load, then the same
-# testbench on two copies that must fail: one whose load enable takes the
-# asynchronous source reset, and one whose held word is not loaded again
-# after a reset edge has torn its source word
+# testbench on three copies that must fail: one whose load enable takes the
+# asynchronous source reset, one that resends its held word after a reset, as
+# release-10 did, and one that loads while a cut request can still be taken
 CROSSING_DIR := build/crossing_test
 CROSSING_SOURCES := rtl/reset_sync.sv rtl/sync_2ff.sv tb/handshake_reset_tb.sv
 
 crossing-test:
-	@mkdir -p $(CROSSING_DIR)/async_load $(CROSSING_DIR)/torn_source
+	@mkdir -p $(CROSSING_DIR)/async_load $(CROSSING_DIR)/torn_source $(CROSSING_DIR)/unsettled_load
 	iverilog -g2012 -o $(CROSSING_DIR)/crossing.vvp rtl/handshake_sync.sv $(CROSSING_SOURCES)
 	timeout 120 vvp -n $(CROSSING_DIR)/crossing.vvp > $(CROSSING_DIR)/crossing.log
-	tail -1 $(CROSSING_DIR)/crossing.log | grep -x 'CROSSING PASS'
+	tail -n 1 $(CROSSING_DIR)/crossing.log | grep -x 'CROSSING PASS'
 	sed -f tests/cases/crossing_async_load.sed rtl/handshake_sync.sv > $(CROSSING_DIR)/async_load/handshake_sync.sv
-	grep -q 'assign load = source_rst_n & ~request' $(CROSSING_DIR)/async_load/handshake_sync.sv
-	iverilog -g2012 -o $(CROSSING_DIR)/async_load/crossing.vvp $(CROSSING_DIR)/async_load/handshake_sync.sv \
-	  $(CROSSING_SOURCES)
+	grep -qxF '  assign load = source_rst_n & ~request & ~acknowledge_seen & settled;' $(CROSSING_DIR)/async_load/handshake_sync.sv
+	iverilog -g2012 -o $(CROSSING_DIR)/async_load/crossing.vvp $(CROSSING_DIR)/async_load/handshake_sync.sv $(CROSSING_SOURCES)
 	timeout 120 vvp -n $(CROSSING_DIR)/async_load/crossing.vvp > $(CROSSING_DIR)/async_load/crossing.log
-	tail -1 $(CROSSING_DIR)/async_load/crossing.log | grep '^CROSSING FAIL: load changed between source clock edges'
+	tail -n 1 $(CROSSING_DIR)/async_load/crossing.log | grep '^CROSSING FAIL: load changed between source clock edges ('
 	sed -f tests/cases/crossing_torn_source.sed rtl/handshake_sync.sv > $(CROSSING_DIR)/torn_source/handshake_sync.sv
-	grep -qx ' *assign load = ~request & ~acknowledge_seen & ~resend;' $(CROSSING_DIR)/torn_source/handshake_sync.sv
-	iverilog -g2012 -o $(CROSSING_DIR)/torn_source/crossing.vvp $(CROSSING_DIR)/torn_source/handshake_sync.sv \
-	  $(CROSSING_SOURCES)
+	grep -qF "if (request) resend <= 1'b0;" $(CROSSING_DIR)/torn_source/handshake_sync.sv
+	iverilog -g2012 -o $(CROSSING_DIR)/torn_source/crossing.vvp $(CROSSING_DIR)/torn_source/handshake_sync.sv $(CROSSING_SOURCES)
 	timeout 120 vvp -n $(CROSSING_DIR)/torn_source/crossing.vvp > $(CROSSING_DIR)/torn_source/crossing.log
-	tail -1 $(CROSSING_DIR)/torn_source/crossing.log | grep '^CROSSING FAIL: destination shows a word never written ('
+	tail -n 1 $(CROSSING_DIR)/torn_source/crossing.log | grep '^CROSSING FAIL: destination shows a word never written ('
+	sed -f tests/cases/crossing_unsettled_load.sed rtl/handshake_sync.sv > $(CROSSING_DIR)/unsettled_load/handshake_sync.sv
+	grep -qxF '  assign load = ~request & ~acknowledge_seen;' $(CROSSING_DIR)/unsettled_load/handshake_sync.sv
+	iverilog -g2012 -o $(CROSSING_DIR)/unsettled_load/crossing.vvp $(CROSSING_DIR)/unsettled_load/handshake_sync.sv $(CROSSING_SOURCES)
+	timeout 120 vvp -n $(CROSSING_DIR)/unsettled_load/crossing.vvp > $(CROSSING_DIR)/unsettled_load/crossing.log
+	tail -n 1 $(CROSSING_DIR)/unsettled_load/crossing.log | grep '^CROSSING FAIL: held word changed while the destination could sample it ('
 
 ci:
 	python3 model/test_model.py

@@ -79,9 +79,12 @@ module eddy_dfs #(
     .status_word(status_destination)
   );
 
+  // Settling counts: twice the destination period in source cycles plus three,
+  // with room for a cfg_clk down to 78 MHz
   handshake_sync #(
-    .WIDTH      (9),
-    .RESET_VALUE(9'h0a6)
+    .WIDTH        (9),
+    .RESET_VALUE  (9'h0a6),
+    .SETTLE_CYCLES(8)
   ) u_config_sync (
     .source_clk       (cfg_clk),
     .source_rst_n     (config_rst_n),
@@ -92,8 +95,9 @@ module eddy_dfs #(
   );
 
   handshake_sync #(
-    .WIDTH      (80),
-    .RESET_VALUE(80'd0)
+    .WIDTH        (80),
+    .RESET_VALUE  (80'd0),
+    .SETTLE_CYCLES(32)
   ) u_status_sync (
     .source_clk       (clk),
     .source_rst_n     (compute_rst_n),

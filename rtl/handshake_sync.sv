@@ -1,12 +1,13 @@
 // Word crossing between two asynchronous clocks by a free-running four-phase handshake.
 // The source loads its word into a holding register as it raises the request and keeps
 // it there until the acknowledge returns, and the destination takes the held word when
-// it first sees the synchronized request. The loop never stops and each side restarts it
-// from a known phase, so after a reset of either domain the destination converges to the
-// source's current word within a few cycles of the slower clock.
+// it first sees the synchronized request. The loop never stops, so after a reset of
+// either domain the destination converges to the source's current word within a few
+// cycles of the slower clock.
 module handshake_sync #(
   parameter int WIDTH = 8,
-  parameter logic [WIDTH-1:0] RESET_VALUE = '0
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0,
+  parameter int SETTLE_CYCLES = 8
 ) (
   input  logic             source_clk,
   input  logic             source_rst_n,
@@ -20,8 +21,6 @@ module handshake_sync #(
   logic             acknowledge;
   logic             request_seen;
   logic             acknowledge_seen;
-  logic             resend;
-  logic             unsent;
   logic             load;
   logic             take;
   logic             skip;
@@ -34,35 +33,40 @@ module handshake_sync #(
     .q  (acknowledge_seen)
   );
 
-  // A source reset can cut a request that the destination has already sampled
-  // but not yet taken. The first request after the reset therefore carries the
-  // held word unchanged, and a new word is loaded only after that request has
-  // been acknowledged. The held word has no reset, so its enable takes only
-  // registered terms: the reset arrives asynchronously and would otherwise
-  // reach the enable inside the flops' setup window and load part of a word.
+  // A source reset cuts the request, and the destination can still take the word
+  // of a request that it sampled just before. Until the acknowledge has stayed low
+  // for SETTLE_CYCLES source cycles after the reset, no word is loaded and no request
+  // rises, so the held word is stable while that request may still be taken and the
+  // next request never meets the acknowledge of the cut one. A destination that
+  // sampled the cut request raises its acknowledge within two of its cycles, and the
+  // acknowledge takes up to three source cycles to be seen, so SETTLE_CYCLES must
+  // exceed twice the destination period in source cycles plus three.
   //
-  // The source word's own flops take the same reset synchronously, and a reset
-  // edge that reaches them inside a cycle can leave the word torn, part reset
-  // and part written, until the next edge. The held word loaded after that
-  // edge is then torn too. The reset reaches every flop of the domain within
-  // one period of the first, since its release is timed in one period, so it
-  // stops the request that would carry that word. unsent marks a held word
-  // that no request has carried. Such a word cannot have been sampled by the
-  // destination, so it is loaded again at every edge until a request carries
-  // it, and the word that the first request after a reset carries is either
-  // one that an earlier request carried or one loaded at that request's edge,
-  // whole. unsent has no reset and takes only registered terms, as the held
-  // word does.
-  assign load = ~request & ~acknowledge_seen & (~resend | unsent);
+  // A request rises only with the word loaded at its own edge. A reset edge that
+  // reaches the source word's flops inside a cycle can leave that word torn until
+  // the next edge, and the held word loaded after it with it. The reset reaches
+  // every flop of the domain within one period of the first, since its release is
+  // timed in one period, so it holds back the request of that edge, and the torn
+  // word is loaded again before any request carries it. The held word has no reset,
+  // so its enable takes only registered terms: the reset arrives asynchronously and
+  // would otherwise reach the enable inside the flops' setup window and load part of
+  // a word.
+  localparam int QUIET_BITS = $clog2(SETTLE_CYCLES + 1);
+
+  logic [QUIET_BITS-1:0] quiet;
+  logic                  settled;
+
+  assign settled = (quiet == QUIET_BITS'(SETTLE_CYCLES));
+  assign load = ~request & ~acknowledge_seen & settled;
 
   always_ff @(posedge source_clk) begin
     if (!source_rst_n) begin
       request <= 1'b0;
-      resend <= 1'b1;
+      quiet <= '0;
     end else begin
-      request <= ~acknowledge_seen;
-      if (request) begin
-        resend <= 1'b0;
+      request <= ~acknowledge_seen & (request | settled);
+      if (!settled) begin
+        quiet <= acknowledge_seen ? '0 : quiet + 1'b1;
       end
     end
   end
@@ -70,11 +74,6 @@ module handshake_sync #(
   always_ff @(posedge source_clk) begin
     if (load) begin
       held_data <= source_data;
-    end
-    if (load) begin
-      unsent <= 1'b1;
-    end else if (request) begin
-      unsent <= 1'b0;
     end
   end
 

@@ -24,7 +24,12 @@ module handshake_reset_tb;
   localparam int LOAD_EDGE_TRIALS = 2 * 2 * OFFSETS;
   localparam int SPLIT_ORDERS = 6;
   localparam int SPLIT_TRIALS = SPLIT_ORDERS * 2 * OFFSETS;
-  localparam int TRIALS = LOAD_EDGE_TRIALS + SPLIT_TRIALS;
+  localparam int CUT_FIRST = 400;
+  localparam int CUT_STEP = 200;
+  localparam int CONFIG_CUT_LAST = 3000;
+  localparam int STATUS_CUT_LAST = 10000;
+  localparam int CUT_TRIALS = (CONFIG_CUT_LAST - CUT_FIRST) / CUT_STEP + 1 + (STATUS_CUT_LAST - CUT_FIRST) / CUT_STEP + 1;
+  localparam int TRIALS = LOAD_EDGE_TRIALS + SPLIT_TRIALS + CUT_TRIALS;
 
   // Bounds in cfg_clk cycles unless named for clk
   localparam int CONVERGE_LIMIT = 40;
@@ -138,8 +143,9 @@ module handshake_reset_tb;
   logic [79:0] status_destination;
 
   handshake_sync #(
-    .WIDTH      (9),
-    .RESET_VALUE(CONFIG_RESET)
+    .WIDTH        (9),
+    .RESET_VALUE  (CONFIG_RESET),
+    .SETTLE_CYCLES(8)
   ) u_config_sync (
     .source_clk       (cfg_clk),
     .source_rst_n     (config_crossing_rst_n),
@@ -150,8 +156,9 @@ module handshake_reset_tb;
   );
 
   handshake_sync #(
-    .WIDTH      (80),
-    .RESET_VALUE(STATUS_RESET)
+    .WIDTH        (80),
+    .RESET_VALUE  (STATUS_RESET),
+    .SETTLE_CYCLES(32)
   ) u_status_sync (
     .source_clk       (clk),
     .source_rst_n     (status_crossing_rst_n),
@@ -208,6 +215,25 @@ module handshake_reset_tb;
   always @(posedge clk) begin
     if (monitor_on && u_status_sync.request === 1'b1 && !status_written(u_status_sync.held_data)) begin
       report_error("request carried a word never written",
+                   $sformatf("status crossing, held %h", u_status_sync.held_data));
+    end
+  end
+
+  // Held word against the destination
+  // Once the destination's synchronizer holds a request, it can sample the held
+  // word at any of its edges, so a change then can be taken half old and half
+  // new. Zero-delay simulation would show a whole word, so the change itself is
+  // the error.
+  always @(u_config_sync.held_data) begin
+    if (monitor_on && (u_config_sync.u_request_sync.meta !== 1'b0 || u_config_sync.request_seen !== 1'b0)) begin
+      report_error("held word changed while the destination could sample it",
+                   $sformatf("configuration crossing, held %h", u_config_sync.held_data));
+    end
+  end
+
+  always @(u_status_sync.held_data) begin
+    if (monitor_on && (u_status_sync.u_request_sync.meta !== 1'b0 || u_status_sync.request_seen !== 1'b0)) begin
+      report_error("held word changed while the destination could sample it",
                    $sformatf("status crossing, held %h", u_status_sync.held_data));
     end
   end
@@ -532,6 +558,8 @@ module handshake_reset_tb;
 
   // Sequence
   int delay_index;
+  int config_new_held_whole;
+  int status_new_held_whole;
 
   initial begin
     #100.0;
@@ -568,11 +596,27 @@ module handshake_reset_tb;
     split_sweep(100.0, 150.0, 0.0);
     split_sweep(150.0, 100.0, 0.0);
 
+    // Requests cut after the destination may have sampled them, up to two
+    // destination periods after the load edge
+    config_new_held_whole = config_new_held;
+    status_new_held_whole = status_new_held;
+    low_delay = 0.0;
+    high_delay = 0.0;
+    crossing_delay = 0.0;
+    for (int offset = CUT_FIRST; offset <= CONFIG_CUT_LAST; offset += CUT_STEP) begin
+      config_trial(offset);
+      end_trial();
+    end
+    for (int offset = CUT_FIRST; offset <= STATUS_CUT_LAST; offset += CUT_STEP) begin
+      status_trial(offset);
+      end_trial();
+    end
+
     $display("trials %0d, failed %0d, errors %0d", trials, failed_trials, error_count);
     $display("configuration crossing: new word held at the load edge in %0d of %0d trials, settled within %0d cfg_clk cycles",
-             config_new_held, LOAD_EDGE_TRIALS / 2, config_settle_most);
+             config_new_held_whole, LOAD_EDGE_TRIALS / 2, config_settle_most);
     $display("status crossing: new word held at the load edge in %0d of %0d trials, settled within %0d cfg_clk cycles",
-             status_new_held, LOAD_EDGE_TRIALS / 2, status_settle_most);
+             status_new_held_whole, LOAD_EDGE_TRIALS / 2, status_settle_most);
     $display("configuration crossing, split reset: source word torn at the edge before the load in %0d of %0d trials, held word torn after it in %0d",
              config_torn_source, SPLIT_TRIALS / 2, config_torn_held);
     $display("status crossing, split reset: source word torn at the edge before the load in %0d of %0d trials, held word torn after it in %0d",

@@ -1,2 +1,2 @@
 # Load enable of the held word taken from the asynchronous source reset
-s/^\( *\)assign load = .*;$/\1assign load = source_rst_n \& ~request \& ~acknowledge_seen \& ~resend;/
+s/^\( *\)assign load = .*;$/\1assign load = source_rst_n \& ~request \& ~acknowledge_seen \& settled;/
