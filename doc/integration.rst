@@ -173,13 +173,9 @@ The usual start of an instance is:
 A reset of one domain alone needs no reset of the other. The configuration
 survives a compute reset, after which every stream waits for the next est_sop.
 After a configuration reset the compute side takes the default configuration at
-its next symbol start. A CONFIG write that the crossing loaded before the reset
-began still reaches the compute side for one handshake after the reset, one loaded at
-the reset's first edge can do so too, and a later one is discarded (interface
-specification, Resets alone). After power-up, cfg_rst_n must stay released for at
-least 40 cycles of cfg_clk before it is asserted again. The word held for the
-crossing has no reset, and a second configuration reset inside that time can hand
-the compute side an undefined configuration for one handshake.
+its next symbol start. A CONFIG write made a few cycles before a configuration reset
+reaches the compute side only if the compute side sampled its request before the
+reset cut it (interface specification, Resets alone).
 
 The input streams
 -----------------

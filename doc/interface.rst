@@ -354,20 +354,16 @@ A configuration reset alone returns CONFIG and SCRATCH to their reset values, an
 symbol in process keeps the configuration it started with. The configuration crossing
 loads the current CONFIG word at the start of each handshake, every few cycles of
 cfg_clk, at the edge that raises its request. The reset begins at the first rising
-edge of cfg_clk with cfg_rst_n low. A CONFIG write that the crossing loaded before
-that edge still reaches the compute domain for one handshake after the reset ends,
-because the reset can cut a request that the compute domain has already sampled, and
-the first request after the reset therefore carries the loaded word again. A write
-that it loads at that edge crosses in the same way if its request rises, and is
-discarded if the reset stops the request, since the crossing then loads again until a
-request carries a word. A write that it has not loaded by that edge is discarded.
-Until the default has crossed, within 40 cycles of cfg_clk after the reset ends, a
-symbol that starts therefore takes the configuration that the compute domain held when
-the reset began or such a write, which can have been made a few cycles before the
-reset. The exception is a reset that comes before the configuration domain has stayed out
-of reset for 40 cycles of cfg_clk since power-up, after which the compute domain can
-take an undefined configuration for one handshake. Status registers read 0 until the
-handshake has refreshed them.
+edge of cfg_clk with cfg_rst_n low, and it cuts a request that is high. A CONFIG write
+whose request had risen before that edge reaches the compute domain if the compute
+domain sampled the request before the cut, and is discarded otherwise, as is a write
+that the crossing had not sent. After the reset ends, the crossing waits until its
+acknowledge has stayed low for 8 cycles of cfg_clk, so that a handshake cut by the
+reset has ended, and then carries the default. Until the default has crossed, within
+40 cycles of cfg_clk after the reset ends, a symbol that starts therefore takes the
+configuration that the compute domain held when the reset began or a write made a few
+cycles before the reset. Status registers read 0 until the handshake has refreshed
+them.
 
 An access whose request is high across a configuration reset is not acknowledged
 during the reset and is performed at the first edge after the domain leaves reset. An
@@ -406,9 +402,8 @@ compute reset during a transfer                 the transfer is lost, the stream
                                                 resynchronize at the next est_sop
 register access across a configuration reset    performed after the reset (see Resets
                                                 alone)
-CONFIG write a few cycles before a              crosses once after the reset if the
-configuration reset                             crossing loaded it before the reset's
-                                                first edge, or at that edge with its
-                                                request raised, else discarded (see
+CONFIG write a few cycles before a              reaches the compute domain if it
+configuration reset                             sampled the write's request before the
+                                                reset cut it, else discarded (see
                                                 Resets alone)
 ==============================================  =========================================

@@ -316,18 +316,22 @@ Each is a free-running four-phase handshake. The source holds the whole word sta
 while its request is high, and the destination captures it when the synchronized
 request arrives. Because the handshake runs all the time and restarts after either
 reset, each side converges to the other's current value whichever domain was reset,
-independent of the write history. The held word has no reset, and its load enable
-takes only registered terms of the source side, never the source reset, which is
-asserted asynchronously and would otherwise reach the enable inside the setup window
-and load part of a word. The source word itself (CONFIG, the status registers) takes
-the same reset synchronously, and a reset that reaches some of its bits at one edge
-and the rest at the next leaves it torn for a cycle. The held word is loaded at the
-edge that raises the request, so a torn word can only be loaded at an edge whose
-request the reset stops. A held word that no request has carried (flag unsent) is
-loaded again at every edge until a request carries one, and a word that a request
-carried before the reset crosses once more after it. This relies on the reset
-reaching every flop of the domain within one clock period, which holds because its
-release over the same nets is timed in one period. Each crossing is constrained with set_max_delay -ignore_clock_latency
+independent of the write history. A source reset cuts the request, and the
+destination can still take the word of a request that it sampled just before. After a
+reset the source therefore loads no word and raises no request until its acknowledge
+has stayed low for a settling count (8 cycles of cfg_clk for u_config_sync, 32 of clk
+for u_status_sync), which exceeds twice the destination period plus three source
+cycles, so a cut handshake has ended before the next begins. The counts hold for a
+cfg_clk down to 78 MHz. Every request rises with the word loaded at its own edge. The
+held word has no reset, and its load enable takes only registered terms of the source
+side, never the source reset, which is asserted asynchronously and would otherwise
+reach the enable inside the setup window and load part of a word. The source word
+itself (CONFIG, the status registers) takes the same reset synchronously, and a reset
+that reaches some of its bits at one edge and the rest at the next leaves it torn for a
+cycle. Such a word can be loaded only at the edge at which the reset holds the request
+back, and it is replaced before any request rises. This relies on the reset reaching
+every flop of the domain within one clock period, which holds because its release
+over the same nets is timed in one period. Each crossing is constrained with set_max_delay -ignore_clock_latency
 of one compute period and set_false_path -hold.
 
 rst_n resets the compute domain and cfg_rst_n the configuration domain. Both assert

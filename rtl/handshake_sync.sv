@@ -84,8 +84,9 @@ module handshake_sync #(
     .q  (request_seen)
   );
 
-  // The first request after a destination reset is acknowledged without taking
-  // its word, which after power-up comes from a holding register never loaded.
+  // A destination reset cuts the acknowledge, and the source can then load its next
+  // word while the old request is still in the synchronizer here. The first request
+  // after a destination reset is therefore acknowledged without taking its word.
   assign take = request_seen & ~acknowledge;
 
   always_ff @(posedge destination_clk) begin
