@@ -271,6 +271,7 @@ formal:
 	@mkdir -p build/formal
 	cd tb/formal && sby -f --prefix ../../build/formal/estimate_read estimate_read.sby
 	cd tb/formal && sby -f --prefix ../../build/formal/handshake handshake_sync_equiv.sby
+	cd tb/formal && sby -f --prefix ../../build/formal/settle handshake_settle_equiv.sby
 	cd tb/formal && sby -f --prefix ../../build/formal/timer_read timer_read.sby
 	tb/formal/push_symbol_equiv.sh build/formal/push_symbol tests/cases/mutant_push_symbol.patch
 	if tb/formal/push_symbol_equiv.sh build/formal/push_symbol_broken tests/cases/push_symbol_active_zero.patch; then \
@@ -280,7 +281,8 @@ formal:
 # Source resets of the two crossings around a held-word load, then the same
 # testbench on three copies that must fail: one whose load enable takes the
 # asynchronous source reset, one that resends its held word after a reset, as
-# release-10 did, and one that loads while a cut request can still be taken
+# release-10 did, whose destination must show a torn word, and one that loads
+# while a cut request can still be taken
 CROSSING_DIR := build/crossing_test
 CROSSING_SOURCES := rtl/reset_sync.sv rtl/sync_2ff.sv tb/handshake_reset_tb.sv
 
@@ -298,7 +300,8 @@ crossing-test:
 	grep -qF "if (request) resend <= 1'b0;" $(CROSSING_DIR)/torn_source/handshake_sync.sv
 	iverilog -g2012 -o $(CROSSING_DIR)/torn_source/crossing.vvp $(CROSSING_DIR)/torn_source/handshake_sync.sv $(CROSSING_SOURCES)
 	timeout 120 vvp -n $(CROSSING_DIR)/torn_source/crossing.vvp > $(CROSSING_DIR)/torn_source/crossing.log
-	tail -n 1 $(CROSSING_DIR)/torn_source/crossing.log | grep '^CROSSING FAIL: destination shows a word never written ('
+	tail -n 1 $(CROSSING_DIR)/torn_source/crossing.log | grep '^CROSSING FAIL: request broke the settling rule ('
+	grep '^destination showed a word never written [1-9][0-9]* times' $(CROSSING_DIR)/torn_source/crossing.log
 	sed -f tests/cases/crossing_unsettled_load.sed rtl/handshake_sync.sv > $(CROSSING_DIR)/unsettled_load/handshake_sync.sv
 	grep -qxF '  assign load = ~request & ~acknowledge_seen;' $(CROSSING_DIR)/unsettled_load/handshake_sync.sv
 	iverilog -g2012 -o $(CROSSING_DIR)/unsettled_load/crossing.vvp $(CROSSING_DIR)/unsettled_load/handshake_sync.sv $(CROSSING_SOURCES)

@@ -172,6 +172,8 @@ module handshake_reset_tb;
   int    error_count = 0;
   string first_error = "";
 
+  int    unwritten_count = 0;
+
   task automatic report_error(input string kind, input string detail);
     if (error_count == 0) begin
       first_error = kind;
@@ -180,6 +182,9 @@ module handshake_reset_tb;
       $display("error at %0.1f ps: %s (%s)", $realtime, kind, detail);
     end
     error_count++;
+    if (kind == "destination shows a word never written") begin
+      unwritten_count++;
+    end
   endtask
 
   // Load enables
@@ -216,6 +221,52 @@ module handshake_reset_tb;
     if (monitor_on && u_status_sync.request === 1'b1 && !status_written(u_status_sync.held_data)) begin
       report_error("request carried a word never written",
                    $sformatf("status crossing, held %h", u_status_sync.held_data));
+    end
+  end
+
+  // Request against the settling rule
+  // After a source reset the request may rise only once the acknowledge has been
+  // low for SETTLE_CYCLES source edges, and then at the first edge that allows it.
+  // The expected request of each edge is computed from the values before it.
+  int  config_quiet = 0;
+  bit  config_model_on = 1'b0;
+  logic config_request_expected;
+
+  always @(posedge cfg_clk) begin
+    if (config_model_on && monitor_on && u_config_sync.request !== config_request_expected) begin
+      report_error("request broke the settling rule",
+                   $sformatf("configuration crossing, request %b", u_config_sync.request));
+    end
+    if (u_config_sync.source_rst_n === 1'b0) begin
+      config_quiet = 0;
+      config_model_on = 1'b1;
+      config_request_expected = 1'b0;
+    end else begin
+      config_request_expected = ~u_config_sync.acknowledge_seen & (u_config_sync.request | (config_quiet == 8));
+      if (config_quiet != 8) begin
+        config_quiet = u_config_sync.acknowledge_seen ? 0 : config_quiet + 1;
+      end
+    end
+  end
+
+  int  status_quiet = 0;
+  bit  status_model_on = 1'b0;
+  logic status_request_expected;
+
+  always @(posedge clk) begin
+    if (status_model_on && monitor_on && u_status_sync.request !== status_request_expected) begin
+      report_error("request broke the settling rule",
+                   $sformatf("status crossing, request %b", u_status_sync.request));
+    end
+    if (u_status_sync.source_rst_n === 1'b0) begin
+      status_quiet = 0;
+      status_model_on = 1'b1;
+      status_request_expected = 1'b0;
+    end else begin
+      status_request_expected = ~u_status_sync.acknowledge_seen & (u_status_sync.request | (status_quiet == 32));
+      if (status_quiet != 32) begin
+        status_quiet = u_status_sync.acknowledge_seen ? 0 : status_quiet + 1;
+      end
     end
   end
 
@@ -621,6 +672,7 @@ module handshake_reset_tb;
              config_torn_source, SPLIT_TRIALS / 2, config_torn_held);
     $display("status crossing, split reset: source word torn at the edge before the load in %0d of %0d trials, held word torn after it in %0d",
              status_torn_source, SPLIT_TRIALS / 2, status_torn_held);
+    $display("destination showed a word never written %0d times", unwritten_count);
     if (error_count != 0) begin
       $display("CROSSING FAIL: %s (%0d errors)", first_error, error_count);
     end else if (trials != TRIALS) begin
