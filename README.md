@@ -10,21 +10,18 @@ macro in the ASAP7 kit at 1.125 GHz (888.8 ps) on `clk`, with its registers on a
 
 ![Routed layout, run release-10](runs/release-10.png)
 
-The routed design of main's flow is **signed off from a clean build of the
-current RTL**: run release-10 built it from an empty folder to GDS and the
-hand-off views (see "How release-10 was built"), and its `make signoff` at
-commit 7609eb3 gave SIGNOFF PASS from `signoff run signoff/eddy_dfs.toml`
-on the final database, in the func and shift modes, at three lanes, on the
-frozen outline, with no target changed. Two of the project's own budgets are
-missed on the same database and stand in signoff/pending: clk insertion
-delay (382.0 ps against 300) and clk skew between flops (56.3 ps against
-40). Release-10 carries four repairs made after release 1.2: a symbol that
-starts one cycle before the first FFT word of symbol n+2 is no longer
-overrun, a cancelled report waiting for its bins no longer makes later
-reports drop with rpt_ready high, the configuration and status crossings
-load their held word whole across an asynchronous reset, and `make signoff`
-fails when an own check no longer fails on its bad input (see "Changes
-since release 1.2"). Releases 1.0 (commit ad79aa3, tag v1.0, run
+The current RTL is **not yet signed off**: it carries two repairs made
+after run release-10 (the FFT guard no longer holds a starting symbol's own
+words, and the crossings wait for a settling count after a source reset,
+see "Changes since release 1.2"), and run release-11 lays it out from an
+empty folder. Run release-10, on the RTL before those two repairs, was
+signed off: its `make signoff` at commit 7609eb3 gave SIGNOFF PASS from
+`signoff run signoff/eddy_dfs.toml` on the final database, in the func and
+shift modes, at three lanes, on the frozen outline, with no target
+changed, and the figures below are release-10's. Two of the project's own
+budgets are missed on that database and stand in signoff/pending: clk
+insertion delay (382.0 ps against 300) and clk skew between flops (56.3 ps
+against 40). Releases 1.0 (commit ad79aa3, tag v1.0, run
 release-2), 1.1 (commit c378048, tag v1.1, run release-3) and 1.2 (commit
 eacd3a4, tag v1.2, run release-7, record runs/release-1.2.rst) stay as they
 were released, on the RTL before those repairs. Release-10 is not tagged as
@@ -199,23 +196,25 @@ must be committed before the rebuilt check can pass on it.
 
 ## RTL
 
-The RTL of releases 1.0 to 1.2 was frozen at commit fd782ce. Three failing
-tests changed it since, in two commits that name them: 332cef4 (the
-crossings' held-word load enable) and 060243b (the FFT guard in a symbol's
-start cycle and the report wait). The routed design measures about 23,200 um2 of cells,
-taps and macros (11,236 um2 of it the eight SRAMs), and the outline stays
-the one that route-1 was laid out in: a core of 181.9 x 227.3 um (41,347
-um2, aspect 1.25) inside a die of 186.2 x 231.7 um. A later change to the
-RTL needs a reason from a report, a review or a failing test, and names it
-in its commit.
+The RTL of releases 1.0 to 1.2 was frozen at commit fd782ce. Failing tests
+changed it since, in commits that name them: 332cef4 (the crossings'
+held-word load enable), 060243b (the FFT guard in a symbol's start cycle and
+the report wait), d162ee2 (the guard no longer holds the starting symbol's
+own words) and 4a4ae1d with 98228ac (the crossings' settling count after a
+source reset). The outline stays the one that route-1 was laid out in: a
+core of 181.9 x 227.3 um (41,347 um2, aspect 1.25) inside a die of 186.2 x
+231.7 um. A later change to the RTL needs a reason from a report, a review
+or a failing test, and names it in its commit.
 
 ### Changes since release 1.2
 
 | case | cause | mend | test (fails before, passes after) |
 |---|---|---|---|
-| a symbol that starts one cycle before the first FFT word of symbol n+2 is overrun | fft_ready for the next cycle read the tone buffer's guard, which is set only at the end of the start cycle | a symbol starting in the current cycle counts as guarded with no word read against a later symbol's FFT positions in its pair (rtl/symbol_control.sv) | bench run test=deadline, second part: four starts one edge before n+2's first FFT word, fft_ready must be low at the next edge |
+| a symbol that starts one cycle before the first FFT word of symbol n+2 is overrun | fft_ready for the next cycle read the tone buffer's guard, which is set only at the end of the start cycle | a symbol starting in the current cycle counts as guarded with no word read against the FFT positions of later symbols in its pair (rtl/symbol_control.sv) | bench run test=deadline, second part: four starts one edge before n+2's first FFT word, fft_ready must be low at the next edge |
+| fft_ready falls for a cycle after a start that the symbol's own first FFT word completes | the start-cycle guard above refused every position in the starting symbol's half while the stream had not yet begun a symbol, the starting symbol's own included | the guard applies only to positions whose symbol number differs from the starting symbol's | bench run test=deadline, third part: three symbols started by their own first FFT word with the FFT offering every cycle, and a monitor in every run: fft_ready may not fall while every symbol that the next two words can overwrite has been reported |
 | a report dropped with rpt_ready high | a cancelled report holds a queue place for an envelope pass (about 2,100 cycles), and a not-cancelled report that found the queue full was dropped at once | a not-cancelled report that finds the queue full waits at the head of the symbol table while the report stream moves; it is dropped once rpt_ready has refused a beat, or while a completed symbol is on its way to the head | bench run test=abandon, second part: four and five reports closed behind a cancelled one that waits for its bins, every report and DROPPED 0 |
-| the crossings' held word loaded through the asynchronously asserted reset | the held word's enable took the source reset, which can fall inside its setup window and load part of a word | the enable takes only registered terms; a word loaded at the reset's first edge crosses once after the reset (interface specification, Resets alone) | `make crossing-test`: the reset pin swept from -300 to +300 ps around a load edge, the enable may change only at source edges |
+| the crossings' held word loaded through the asynchronously asserted reset | the held word's enable took the source reset, which can fall inside its setup window and load part of a word | the enable takes only registered terms | `make crossing-test`: the enable may change only at source clock edges, with the reset pin swept from -300 to +300 ps around a load edge |
+| a held word taken from a source word that a reset edge has torn, and a request cut by a source reset meeting the next one | the source words (CONFIG, the status registers) take the asynchronously asserted reset synchronously, so part of a word can be reset one edge before the rest, and the first request after a reset resent the held word; a destination that had sampled the cut request could also take a word loaded while it still held it | after a source reset no word is loaded and no request rises until the acknowledge has stayed low for a settling count (8 cycles of cfg_clk, 32 of clk); every request rises with the word loaded at its own edge | `make crossing-test`: source words reset on split nets in all six arrival orders with the pin swept around the edge before the load, and requests cut up to two destination periods after the load; release-10's crossing, rebuilt by tests/cases/crossing_torn_source.sed, shows 0x106 and 0x0AF at the destination |
 | make signoff passes when an own check no longer fails on its bad input | the failing-input runs ran behind make's ignore-error prefix and nothing read their status | their exit status is kept and `make signoff-verdict` fails on it | `make test-signoff-verdict` (tests/cases/verdict_blind_checks) |
 
 ## Closed and open
@@ -261,14 +260,19 @@ Closed:
   last tone's launch with its window (2 to 50 cycles after the last operand,
   39 at four lanes, measured in simulation), and the clock-gate reset rule
   (no flop behind a clock gate has a reset).
-- Mutant survivors: the extra SRAM read is proved unreachable (sby), the
-  timer's reset value is proved never read (k-induction, `make formal`), and
-  the early load in the configuration crossing is killed by test=reset_config
-  (runs/mutants-1.rst, runs/mutants-2.rst). Survivor 24 (the start mark held
-  at 1 where the phase stream picks its push symbol) is proved equivalent in
-  functional mode by a sequential equivalence check in Yosys (`make formal`,
-  runs/mutants-3.rst). The sign-off command does not read these proofs and
-  still counts 7 and 98 as survivors.
+- Mutant survivors: the extra SRAM read (7) is proved unreachable (sby),
+  the timer's reset value (98) is proved never read (k-induction, `make
+  formal`), survivor 24 (the start mark held at 1 where the phase stream
+  picks its push symbol) is proved equivalent in functional mode by a
+  sequential equivalence check in Yosys (runs/mutants-1.rst to
+  runs/mutants-3.rst), and survivor 10 (bit 1 of the status crossing's
+  settling increment inverted, which reaches 32 in the same 32 steps) is
+  proved equivalent with both resets free (tb/formal/
+  handshake_settle_equiv.sby). The early load of the configuration crossing
+  is proved equivalent under the clock ratio with both resets free (task
+  config_reset of tb/formal/handshake_sync_equiv.sby); with both clocks
+  from one tester clock it fails, as expected. The sign-off command does
+  not read these proofs and counts 7, 10, 24, 98 and 104 as survivors.
 - Global-route congestion map, placement, routed layout and path excerpts of
   the signed-off run (runs/release-10-congestion.png,
   runs/release-10-place.png, runs/release-10.png, runs/release-10-paths.txt).
@@ -285,10 +289,14 @@ Open:
   the start); no input was found that turns the overrun into wrong report
   figures in simulation, so the bench never saw the corrupted report, only
   the early word.
-- The crossing test cannot see a mixed word, since simulation has no setup
-  window; what it checks is that the held word's enable changes only at
-  source clock edges. It does not catch a crossing without the resend after
-  a source reset or without the destination's skip after its own reset, and
+- The crossing test has no setup window or metastability, so it shows a
+  torn word only where reset nets reach a source word's bits at different
+  edges, and a held word that changes while the destination could take it
+  is an error by rule rather than seen as a mixed word. Each source word
+  takes its reset on two nets of fixed delays (0, 100 and 150 ps); the
+  assumption that a reset reaches every flop of its domain within one
+  period is argued from the release timing, not tested near its limit.
+  Removing the destination's skip after its own reset is not caught, and
   test=reset_config takes the handshake as six cycles of cfg_clk, a figure
   measured in simulation, not specified.
 - Routed slack varies between builds and reroutes, and the margins are
@@ -323,9 +331,6 @@ Open:
   part in the detailed router's first or second pass, so a rebuild gives new
   routed figures and new Liberty views, and the rebuilt check fails on it
   until its views are committed.
-- The configuration crossing's held word has no reset: a second
-  configuration reset within 40 cycles of cfg_clk after power-up can pass an
-  undefined word for one handshake (interface specification, Resets alone).
 - Registers that only assertions read are kept in silicon (18 flops).
 - The kit's SRAM has a typical timing view only, so timing through the macros
   is an estimate, and its cells in the GDS are empty.
