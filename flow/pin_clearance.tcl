@@ -59,5 +59,6 @@ foreach net [$block getNets] {
   }
 }
 global_connect
-global_route -end_incremental -congestion_report_file $report_dir/${eco_stage}_congestion.rpt
+# Overflow is left to the detailed router, as in the route stage
+global_route -end_incremental -allow_congestion -verbose -congestion_report_file $report_dir/${eco_stage}_congestion.rpt
 write_checkpoint ${eco_stage}_repaired

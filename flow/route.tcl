@@ -33,7 +33,11 @@ set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 global_connect
-global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
+# The repair's buffers can leave a few gcells over capacity that the
+# incremental route does not clear (2 on M2 in release-11, after a full
+# route with none), so overflow is reported here and left to the detailed
+# router, whose faults are counted after every pass.
+global_route -end_incremental -allow_congestion -verbose -congestion_report_file $report_dir/congestion_repair.rpt
 
 # A second round takes the few paths whose nets the first round's
 # legalization and rerouting moved (one endpoint at -14.5 ps in the trial on
@@ -47,7 +51,7 @@ set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 global_connect
-global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_2.rpt
+global_route -end_incremental -allow_congestion -verbose -congestion_report_file $report_dir/congestion_repair_2.rpt
 read_constraints
 estimate_parasitics -global_routing
 
