@@ -547,7 +547,7 @@ clock leaf net, which keeps most shift steps on one leaf and saves hold buffers.
 The last column gives the figures of run cts-2 (placement parasitics, latency
 as the mean of early and late arrival, as the clock-tree stage reports it), of
 run release-2 (release 1.0's LVT tree, dummy loads and default gate
-clustering) and of runs release-3, release-7 and release-10 (the tree above), extracted, with
+clustering) and of runs release-3, release-7, release-10 and release-11 (the tree above), extracted, with
 nominal latency without derates as the layout figures script reports it, and
 skew as the spread over every flop. The extracted figures of earlier runs were
 read without wire parasitics and are left out.
@@ -561,29 +561,34 @@ clk insertion delay at SS                 at most 300 ps   30 ps of clock derate
                                                                                         445.5 ps; release-3:
                                                                                         366.1 ps; release-7:
                                                                                         366.3 ps; release-10:
-                                                                                        382.0 ps (missed)
+                                                                                        382.0 ps; release-11:
+                                                                                        388.4 ps (missed)
 clk skew between flops at SS              at most 40 ps    half of the 80 ps between    cts-2: 111 ps;
                                                            680 ps and a 600 ps stage    release-2: 112.1 ps;
                                                                                         release-3: 50.4 ps;
                                                                                         release-7: 50.7 ps;
-                                                                                        release-10: 56.3 ps
+                                                                                        release-10: 56.3 ps;
+                                                                                        release-11: 76.0 ps
                                                                                         (missed)
 port registers to mean arrival, SS, FF    at most 44 ps    the specification, 5% of     signoff-4: 56.4 ps
                                                            the period                   (missed); release-2:
                                                                                         24.8 ps; release-7:
                                                                                         18.4 ps; release-10:
-                                                                                        13.0 ps at SS (met)
+                                                                                        13.0 ps; release-11:
+                                                                                        17.6 ps at SS (met)
 macro clock ahead of its pin registers    30 ps, at least  SRAM hold at FF              cts-2: -21 to +19 ps at
                                           22 ps                                         SS; release-2: 35.3 ps;
                                                                                         release-7: 42.1 ps;
-                                                                                        release-10: 54.1 ps at
+                                                                                        release-10: 54.1 ps;
+                                                                                        release-11: 37.1 ps at
                                                                                         FF (met)
 cfg_clk                                   no tight budget  5 ns period, crossings       route-1: latest 99.9 ps
                                                            timed without clock latency  at SS; release-10: mean
                                                                                         335.3 ps at SS
 clk against cfg_clk in shift              half a period    lockup latch at the chain    route-1: 139.1 ps at SS;
                                                            junction                     release-10: mean arrivals
-                                                                                        12.5 ps apart at SS
+                                                                                        12.5 ps apart at SS;
+                                                                                        release-11: 21.5 ps
 ========================================  ===============  ===========================  ========================
 
 The insertion budget is missed by the depth of the deepest gated branch,
@@ -679,19 +684,20 @@ Status
 item                       status
 =========================  ====================================================
 RTL                        frozen at commit fd782ce for releases 1.0 to 1.2,
-                           changed since by three failing tests (commits
-                           332cef4 and 060243b)
+                           changed since by failing tests (commits 332cef4,
+                           060243b, d162ee2, 4a4ae1d and 98228ac)
 LANES                      3, kept after the first synthesis (65,583 standard
                            cells at 3 lanes, 68,694 at 4, runs/lanes.rst)
 outline                    core 181.9 x 227.3 um (41,347 um2, aspect 1.25) in a
                            die of 186.2 x 231.7 um, from the routed area of
                            23,142 um2 at 56% (run route-1)
-routed timing              setup +6.06 ps at SS, hold +6.86 ps at FF, in
-                           the sign-off of run release-10, a build from an
-                           empty folder (release 1.2, run release-7: +9.73
-                           and +2.01 ps)
+routed timing              setup +9.79 ps at SS, hold +5.07 ps at FF, in
+                           the sign-off of run release-11, a build from an
+                           empty folder (release-10: +6.06 and +6.86 ps;
+                           release 1.2, run release-7: +9.73 and +2.01 ps)
 clock tree budgets         measured in runs cts-2, release-2, release-3,
-                           release-7 and release-10, see section Clock tree
-sign-off                   full run in release-10: SIGNOFF PASS; the own misses
+                           release-7, release-10 and release-11, see section
+                           Clock tree
+sign-off                   full run in release-11: SIGNOFF PASS; the own misses
                            (clk insertion and skew) in signoff/pending
 =========================  ====================================================

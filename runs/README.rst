@@ -341,3 +341,12 @@ ImageMagick's convert (half size, 128 colours).
      - 83,317 with taps and macros
      - 56.79%
      - `release-10.rst <release-10.rst>`_
+   * - release-11
+     - 98228ac (RTL of the two repairs after release-10) from an empty folder; incremental global routes 883a519; signed off at 7d28058
+     - make signoff in full: SIGNOFF PASS, 30 checks passed (the first route run stopped with GRT-0116 at the incremental global route)
+     - +9.79
+     - 0
+     - 0; hold +5.07 ps
+     - 82,377 with taps and macros
+     - 56.59%
+     - `release-11.rst <release-11.rst>`_

@@ -8,129 +8,128 @@ One report a symbol leaves on the report stream. The block is one flat hard
 macro in the ASAP7 kit at 1.125 GHz (888.8 ps) on `clk`, with its registers on a
 200 MHz `cfg_clk`, and holds eight 256 x 128 SRAMs.
 
-![Routed layout, run release-10](runs/release-10.png)
+![Routed layout, run release-11](runs/release-11.png)
 
-The current RTL is **not yet signed off**: it carries two repairs made
-after run release-10 (the FFT guard no longer holds a starting symbol's own
-words, and the crossings wait for a settling count after a source reset,
-see "Changes since release 1.2"), and run release-11 lays it out from an
-empty folder. Run release-10, on the RTL before those two repairs, was
-signed off: its `make signoff` at commit 7609eb3 gave SIGNOFF PASS from
-`signoff run signoff/eddy_dfs.toml` on the final database, in the func and
-shift modes, at three lanes, on the frozen outline, with no target
-changed, and the figures below are release-10's. Two of the project's own
-budgets are missed on that database and stand in signoff/pending: clk
-insertion delay (382.0 ps against 300) and clk skew between flops (56.3 ps
-against 40). Releases 1.0 (commit ad79aa3, tag v1.0, run
+The routed design of main's flow is **signed off from a clean build of the
+current RTL**: run release-11 built it from an empty folder to GDS and the
+hand-off views (see "How release-11 was built"), and its `make signoff` at
+commit 7d28058 gave SIGNOFF PASS from `signoff run signoff/eddy_dfs.toml`
+on the final database, in the func and shift modes, at three lanes, on the
+frozen outline, with no target changed. Two of the project's own budgets are
+missed on the same database and stand in signoff/pending: clk insertion
+delay (388.4 ps against 300) and clk skew between flops (76.0 ps against
+40). Release-11 carries six repairs made after release 1.2, the last two
+after run release-10: a symbol that starts one cycle before the first FFT
+word of symbol n+2 is no longer overrun, and the guard that does it no
+longer holds the starting symbol's own words; a cancelled report waiting
+for its bins no longer makes later reports drop with rpt_ready high; the
+configuration and status crossings load their held word whole across an
+asynchronous reset, and after a source reset they wait for a settling count
+so that no request carries a torn word or meets a cut one; and `make
+signoff` fails when an own check no longer fails on its bad input (see
+"Changes since release 1.2"). Releases 1.0 (commit ad79aa3, tag v1.0, run
 release-2), 1.1 (commit c378048, tag v1.1, run release-3) and 1.2 (commit
 eacd3a4, tag v1.2, run release-7, record runs/release-1.2.rst) stay as they
-were released, on the RTL before those repairs. Release-10 is not tagged as
-a release.
+were released, on the RTL before those repairs. Run release-10 (commit
+7609eb3, record runs/release-10.rst) signed off the first four repairs.
+Neither release-10 nor release-11 is tagged as a release.
 
 ## Targets and results
 
-Figures of the routed design come from run release-10 and its `make
-signoff` at commit 7609eb3; the throughput figures come from the bench
+Figures of the routed design come from run release-11 and its `make
+signoff` at commit 7d28058; the throughput figures come from the bench
 in that run.
 
 | item | target | measured | run |
 |---|---|---|---|
-| setup on clk at SS | 888.8 ps, slack at least 0 | +6.06 ps, no endpoint missing | release-10 |
-| hold, functional mode, FF | slack at least 0 | +6.86 ps (shift mode +6.86 ps at FF, +23.6 ps at SS) | release-10 |
-| hold, shift mode | slack at least 0 | passed (slack check, both modes) | release-10 |
-| tone slots (cycles a tone x lanes) | at most 33 | 11 x 3 = 33 | release-10, bench workload run |
-| sustained symbol interval | at most 15,300 cycles | 11,264 | release-10, bench workload run |
-| placed cells | about 50,000 | 83,317 with taps and 8 macros, fillers aside (66,362 standard cells at synthesis) | release-10, final stage's cell report |
-| utilization (cells, taps and macros over the core, no fill) | 56% | 56.79% (within the own check's 55.0 to 57.0) | release-10, own check |
-| SLVT share | at most 35% of cells | 14.90% | release-10, own check |
-| core outline | aspect at most 2:1, die at most 43,134 um2 | 181.9 x 227.3 um core in a 186.2 x 231.7 um die (43,133 um2), 1.25 | release-10 |
-| clk insertion delay at SS | at most 300 ps | 382.0 ps (missed) | release-10, own check |
-| clk skew between flops at SS | at most 40 ps | 56.3 ps (missed) | release-10, own check |
-| clk port registers to mean arrival | at most 44.4 ps (5% of the period) | 13.0 ps at SS (clocks check) | release-10 |
-| clock slew at TT | at most 60 ps | 40.3 ps | release-10 |
-| SRAM clock ahead of its pin registers at FF | at least 22 ps | 54.1 ps | release-10, own check |
-| static IR drop | at most 3% | VDD 2.42%, VSS 2.39%, with the plan's bump map | release-10 |
-| scan | 16 chains within one flop, shift through every chain | 16 chains of 854 to 855 flops (13,676 scan flops), pattern through all 16 on the final netlist | release-10, own check |
-| detailed route | no fault | 0 faults after the route stage and each routed eco round (7 or 8 passes); no routing-rule, DRC or LVS marker | release-10 |
-| coverage | 90% of lines and branches | 100% of lines, 99.37% of branches | release-10 |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | release-10 |
+| setup on clk at SS | 888.8 ps, slack at least 0 | +9.79 ps, no endpoint missing | release-11 |
+| hold, functional mode, FF | slack at least 0 | +5.07 ps (shift mode +5.07 ps at FF, +26.3 ps at SS) | release-11 |
+| hold, shift mode | slack at least 0 | passed (slack check, both modes) | release-11 |
+| tone slots (cycles a tone x lanes) | at most 33 | 11 x 3 = 33 | release-11, bench workload run |
+| sustained symbol interval | at most 15,300 cycles | 11,264 | release-11, bench workload run |
+| placed cells | about 50,000 | 82,377 with taps and 8 macros, fillers aside (66,645 standard cells at synthesis) | release-11, the last route's component count |
+| utilization (cells, taps and macros over the core, no fill) | 56% | 56.59% (within the own check's 55.0 to 57.0) | release-11, own check |
+| SLVT share | at most 35% of cells | 15.06% | release-11, own check |
+| core outline | aspect at most 2:1, die at most 43,134 um2 | 181.9 x 227.3 um core in a 186.2 x 231.7 um die (43,133 um2), 1.25 | release-11 |
+| clk insertion delay at SS | at most 300 ps | 388.4 ps (missed) | release-11, own check |
+| clk skew between flops at SS | at most 40 ps | 76.0 ps (missed) | release-11, own check |
+| clk port registers to mean arrival | at most 44.4 ps (5% of the period) | 17.6 ps at SS (clocks check) | release-11 |
+| clock slew at TT | at most 60 ps | 54.6 ps | release-11 |
+| SRAM clock ahead of its pin registers at FF | at least 22 ps | 37.1 ps | release-11, own check |
+| static IR drop | at most 3% | VDD 2.46%, VSS 2.40%, with the plan's bump map | release-11 |
+| scan | 16 chains within one flop, shift through every chain | 16 chains of 855 to 856 flops (13,684 scan flops), pattern through all 16 on the final netlist | release-11, own check |
+| detailed route | no fault | 0 faults after the route stage and each routed eco round (7 or 8 passes); no routing-rule, DRC or LVS marker | release-11 |
+| coverage | 90% of lines and branches | 100% of lines, 99.37% of branches | release-11 |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | release-11 |
 
-Release-7's figures (release 1.2, the RTL before the repairs: setup +9.73
-ps, hold +2.01 ps, insertion 366.3 ps, skew 50.7 ps, 72.8 mW) are in
-runs/release-7.rst, release-6's in runs/release-6.rst, release-3's (release
+Release-10's figures (the first four repairs: setup +6.06 ps, hold +6.86
+ps, insertion 382.0 ps, skew 56.3 ps, 72.7 mW) are in runs/release-10.rst,
+release-7's (release 1.2, the RTL before the repairs: setup +9.73 ps, hold
++2.01 ps, insertion 366.3 ps, skew 50.7 ps, 72.8 mW) in runs/release-7.rst, release-6's in runs/release-6.rst, release-3's (release
 1.1) in runs/release-3.rst and release-2's (release 1.0) in
 runs/release-2.rst. The clock figures of earlier runs (route-5: insertion
 293.0 ps, skew 86.1 ps, SRAM lead 45.4 ps) were read without wire
 parasitics by the own check, which extracted the layout but read the SPEF
 into no timing scene; they do not stand (runs/release-1.rst). Run records,
 report excerpts and pictures are in [runs/](runs/README.rst); those of
-release-10 are its routed design (above), its placement
-(runs/release-10-place.png), its global-route congestion map
-(runs/release-10-congestion.png), its worst setup and hold paths
-(runs/release-10-paths.txt) and its router faults by pass and eco rounds
-(runs/release-10.rst).
+release-11 are its routed design (above), its placement
+(runs/release-11-place.png), its global-route congestion map
+(runs/release-11-congestion.png), its worst setup and hold paths
+(runs/release-11-paths.txt) and its router faults by pass and eco rounds
+(runs/release-11.rst).
 
 ### Size
 
 The first estimate of about 50,000 cells was replaced by the first synthesis:
 with three lanes the planned size is about 65,000 synthesized and 80,000
 placed cells, and the design is neither padded nor cut to meet the first
-figure. The synthesis of release-10 (66,362 standard cells and 13,680
+figure. The synthesis of release-11 (66,645 standard cells and 13,682
 flip-flops, the eight macros aside) splits over the units of the estimate
 as below (scripts/unit_sizes.py, the specification's section "Synthesized
-size by unit"); release-10 placed 83,317 cells with taps, macros and the
+size by unit"); release-11 placed 82,377 cells with taps, macros and the
 tree, hold and repair buffers.
 
 | unit | planned | synthesized | registers |
 |---|---|---|---|
-| operand register file | 16,000 | 11,578 | 1,792 |
-| complex multiplier and subtract | 7,000 | 7,478 | 440 |
-| lag lanes (3) | 12,000 | 15,525 | 2,791 |
-| envelope unit | 6,000 | 9,457 | 2,763 |
+| operand register file | 16,000 | 11,614 | 1,792 |
+| complex multiplier and subtract | 7,000 | 7,447 | 440 |
+| lag lanes (3) | 12,000 | 15,684 | 2,791 |
+| envelope unit | 6,000 | 9,458 | 2,763 |
 | energy accumulators | 2,500 | 3,698 | 331 |
-| SRAM control, pin registers and their hold cells | 4,500 | 4,764 | 2,357 |
-| mapper | 1,000 | 2,531 | 261 |
-| streams, symbol control, registers and crossings | 2,500 | 11,331 | 2,945 |
-| total | 51,500 | 66,362 | 13,680 |
+| SRAM control, pin registers and their hold cells | 4,500 | 4,631 | 2,357 |
+| mapper | 1,000 | 2,521 | 261 |
+| streams, symbol control, registers and crossings | 2,500 | 11,592 | 2,947 |
+| total | 51,500 | 66,645 | 13,682 |
 
-### How release-10 was built
+### How release-11 was built
 
-Release-10 began from a clean checkout of 660c653 (the RTL and flow of the
-repairs) in an empty folder with `make final NUM_THREADS=8
-ROUTE_THREADS=12`. While it ran, only tests, documents and run records were
-committed; no file that a stage reads changed. The checkout went to 7e7da4e
-for `make handoff-update`, whose views were committed in d0aca4b, and `make
-signoff` at d0aca4b, in the repository's own checkout with its build folder
-pointed at the same build, gave SIGNOFF FAIL on one check: the clock slew
-at TT was 68.6 ps (limit 60) at the two flops of u_config_reset, whose
-cfg_clk leaf was driven by a repair buffer of the tree 92 um away. Every
-other check passed (29). A scripted eco stage on the routed database
-(flow/clock_slew.tcl, stage 7_9, committed in 253a16d) now buffers each leaf
-net with a register clock pin over 55 ps at TT beside those pins and
-reroutes; it put one buffer beside the two flops. `make final` and `make
-handoff-update` followed on the same folder, the views were committed in
-7609eb3, and `make signoff NUM_THREADS=8 ROUTE_THREADS=12 SIGNOFF_JOBS=8
-SIGNOFF_FLAGS=--record` at 7609eb3 found every stage up to date and ran
-the hand-off target, the sign-off command, the own checks and their failing
-inputs (2,914 s, 10.1 GB at most). The flow to the final stage and GDS took 10,174 s
-(route stage 1,505 s at 18.3 GB, eco rounds 1 to 4 1,133 to 1,280 s each
-with their routes, closing round 5 1,517 s, round 6's decision 98 s, the
-clock-slew stage 1,200 s, final stage 190 s), the hand-off views
-795 s (runs/release-10.rst).
-
-Round 2's repair ended at -8.6 ps of hold on its own estimate (the routed
-database then had -9.3 ps, at u_envelope.snapshot[1477]), although its hold
-step alone had reached +12.0 ps. Rounds 3 and 4 left it, and closing round
-5 found the miss, repaired hold again (74 hold buffers) and rerouted, to
-+14.1 ps setup and +7.4 ps hold on the flow's extraction; round 6 passed the
-database on unchanged. It is the first build in which a closing round
-repaired and rerouted. The clock-slew stage's reroute, which lays every
-signal wire again from its guides, then moved the slacks to +6.1 ps setup
-and +1.9 ps hold on the flow's extraction.
+Release-11 began from a clean checkout of 98228ac (the RTL of the two
+repairs after release-10) in an empty folder with `make final
+NUM_THREADS=8 ROUTE_THREADS=12`. The route stage stopped with GRT-0116 at
+the incremental global route after its first repair, although the full
+global route before it had no overflow; rerun on the stage's checkpoint,
+that route left an overflow of 2 on M2. Commit 883a519 lets the incremental
+routes of the route stage and the eco rounds go on with their overflow
+printed, and `make final` went on in the same folder from the route stage;
+the detailed router ended every route with no fault. While it ran, only
+tests, documents and run records were committed, and no other file that a
+stage reads changed. The eco rounds met setup and hold after round 1, the
+closing rounds passed the database on, and the clock-slew stage buffered
+two leaf nets (five register clock pins at 57.6 to 96.6 ps at TT). `make
+handoff-update` in the repository's own checkout, with its build folder
+pointed at the same build, wrote the views committed in 7d28058, and `make
+signoff NUM_THREADS=8 ROUTE_THREADS=12 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record`
+at 7d28058 found every stage up to date and ran the hand-off target, the
+sign-off command, the own checks and their failing inputs (2,145 s, 10.1 GB
+at most). The flow to the final stage and GDS took 8,358 s (route stage
+1,368 s at 18.8 GB after a first run of 485 s that stopped, eco rounds 1 to
+4 1,015 to 1,242 s each with their routes, the closing rounds' decisions
+68 and 74 s, the clock-slew stage 999 s, final stage 146 s), the hand-off
+views 713 s (runs/release-11.rst).
 
 ## Sign-off
 
-`make signoff` in run release-10 ran `signoff run signoff/eddy_dfs.toml` on
+`make signoff` in run release-11 ran `signoff run signoff/eddy_dfs.toml` on
 the final database in full, in both modes, at the one level: SIGNOFF PASS,
 30 checks passed. The block is flat, so flat timing across a hierarchy
 has no second level to join. signoff/pending holds no row of the command.
@@ -138,17 +137,17 @@ The record check wrote runs/signoff.csv (`SIGNOFF_FLAGS=--record`).
 
 | check | result |
 |---|---|
-| lock, design, bench, coverage, mutants | passed (lock compared; bench 16 items, 11 cycles a tone at 3 lanes; coverage 100% of lines, 99.37% of branches; mutants 28 of 30, 18 of 20 in control) |
+| lock, design, bench, coverage, mutants | passed (lock compared; bench 16 items, 11 cycles a tone at 3 lanes; coverage 100% of lines, 99.37% of branches; mutants 27 of 30, 18 of 20 in control) |
 | rebuilt (LEF, three Liberty models, two SDC of handoff/) | passed |
 | gatesim (synthesized and final netlist, 24 runs) | passed |
 | size, equiv, structure, crossings, rtl | passed |
-| placement, macros, grid, power (72.7 mW at TT) | passed |
+| placement, macros, grid, power (72.6 mW at TT) | passed |
 | routing, drc, lvs | passed: no router fault, no judged DRC marker, no short or open |
 | antenna | not applicable: the kit has no antenna rules |
-| ir | passed: VDD 2.42%, VSS 2.39% |
+| ir | passed: VDD 2.46%, VSS 2.40% |
 | corners, parasitics, constrained, exceptions, sdc | passed |
-| slack | passed: setup +6.06 ps at SS, hold +6.86 ps at FF in both modes |
-| clocks, electrical | passed: clk port registers within 13.0 ps of the mean at SS, clock slew 40.3 ps at TT |
+| slack | passed: setup +9.79 ps at SS, hold +5.07 ps at FF in both modes |
+| clocks, electrical | passed: clk port registers within 17.6 ps of the mean at SS, clock slew 54.6 ps at TT |
 | goals, faults | passed |
 | frozen, levels | not applicable |
 
@@ -157,12 +156,13 @@ the command does not: a scan shift simulation through all 16 chains and a
 four-state reset simulation in Icarus on the final netlist, and utilization,
 SLVT share, clock insertion and skew, the shift offset between the trees and
 the SRAM clock lead on the final database. Each is seen to fail on a bad
-input (`make test-own-checks`, inputs in tests/cases/). On release-10 the
-scan shift through all 16 chains, the reset simulation (no control output or scan output unknown in 2,138 samples),
-utilization (56.79%), SLVT share (14.90%), the shift offset between the
-trees (12.5 ps at SS) and the SRAM lead (54.1 ps at FF) pass. Clk
-insertion (382.0 ps against 300) and clk skew (56.3 ps against 40) miss,
-and stand in signoff/pending under their figures' names.
+input (`make test-own-checks`, inputs in tests/cases/). On release-11 the
+scan shift through all 16 chains, the reset simulation (no control output
+or scan output unknown in 2,138 samples), utilization (56.59%), SLVT share
+(15.06%), the shift offset between the trees (21.5 ps at SS) and the SRAM
+lead (37.1 ps at FF) pass. Clk insertion (388.4 ps against 300) and clk
+skew (76.0 ps against 40) miss, and stand in signoff/pending under their
+figures' names.
 
 `make signoff` rebuilds everything from a clean checkout, builds the hand-off
 views (`make handoff`), runs the command, the own checks and their failing
@@ -185,9 +185,9 @@ netlist with and without physical-only cells, the SPEF, the func and shift
 SDC for the SoC, a Liberty timing model at SS, FF and TT (each corner in a
 session of its own), and the specification, interface specification,
 integration notes and model. The small text views (LEF, Liberty, SDC and the
-manifest) are committed in handoff/, from run release-10 (manifest written
-at commit 253a16d, whose document copies still name release-7's sign-off
-figures; the documents were brought to release-10's figures after it), and
+manifest) are committed in handoff/, from run release-11 (manifest written
+at commit 883a519, whose document copies still name release-10's sign-off
+figures; the documents were brought to release-11's figures after it), and
 the rebuilt check compares them with a rebuild; the GDS, netlists and SPEF
 stay out of git, with their sha256 in the manifest. `make handoff-update`
 copies a new build into handoff/. Since the route stage does not repeat
@@ -219,15 +219,15 @@ or a failing test, and names it in its commit.
 
 ## Closed and open
 
-Main's flow is signed off on run release-10, a build from an empty folder of
-the current RTL (see above): `make signoff` at 7609eb3 gave SIGNOFF PASS
+Main's flow is signed off on run release-11, a build from an empty folder of
+the current RTL (see above): `make signoff` at 7d28058 gave SIGNOFF PASS
 and every own check passes or stands in signoff/pending.
 
 Closed:
 - Specification, interface specification, integration notes and design review
   table, each review row naming its test or run and result (doc/).
 - Bit-exact reference model and generated test vectors (model/, tests/cases/).
-- RTL of every unit at full size, LANES = 3 (rtl/), with the three repairs
+- RTL of every unit at full size, LANES = 3 (rtl/), with the repairs
   above.
 - Self-checking top-level testbench (12 runs), a four-state reset simulation
   and a unit test of the crossings across a reset (tb/).
@@ -240,18 +240,21 @@ Closed:
   the fifth and sixth only where the database before them misses, which
   the fifth did in release-10 for a hold miss of 9.2 ps), and a clock-slew
   stage that buffers a register clock leaf over 55 ps at TT beside its
-  registers (one net in release-10).
+  registers (two nets in release-11). The incremental global routes after
+  each repair go on with their overflow printed, which the detailed router
+  then clears.
 - Detailed routing, routing rules, DRC and LVS, setup, functional and
   shift-mode hold, slew, clk port-register skew, clock slew, static IR drop
-  with the plan's bump map and the rtl check (sign-off of release-10).
-- Utilization: 56.79% against 56% (55.0 to 57.0 in the own check;
-  release-10).
-- A build from an empty folder closes and signs off (release-10, the flow
-  to GDS in 10,174 s, `make signoff` on it 2,914 s, 10.1 GB at most).
-- Hand-off views from release-10's final database (`make handoff`): abstract
+  with the plan's bump map and the rtl check (sign-off of release-11).
+- Utilization: 56.59% against 56% (55.0 to 57.0 in the own check;
+  release-11).
+- A build from an empty folder closes and signs off (release-11, the flow
+  to GDS in 8,358 s after the route stage's restart, `make signoff` on it
+  2,145 s, 10.1 GB at most).
+- Hand-off views from release-11's final database (`make handoff`): abstract
   LEF, netlists, SPEF, GDS, one-corner Liberty models at SS, FF and TT, SoC
   SDC, with checks that fail on their bad inputs.
-- The four repairs of "Changes since release 1.2", each with a test that
+- The six repairs of "Changes since release 1.2", each with a test that
   fails on the RTL or flow before it.
 - The documents state when the equalizer may offer the next est_sop and how
   long it waits, the FFT stall apart from a mark that waits for its est_sop,
@@ -274,11 +277,12 @@ Closed:
   from one tester clock it fails, as expected. The sign-off command does
   not read these proofs and counts 7, 10, 24, 98 and 104 as survivors.
 - Global-route congestion map, placement, routed layout and path excerpts of
-  the signed-off run (runs/release-10-congestion.png,
-  runs/release-10-place.png, runs/release-10.png, runs/release-10-paths.txt).
+  the signed-off run (runs/release-11-congestion.png,
+  runs/release-11-place.png, runs/release-11.png, runs/release-11-paths.txt).
 
 Open:
-- Mutant survivor 104 (new with the report wait): the flag that marks a
+- Mutant survivor 104 (numbered 105 in release-11's sign-off; new with the
+  report wait): the flag that marks a
   completed symbol on its way to the head of the symbol table, held at 0,
   survives the bench. By reasoning the drop that it forces is never needed:
   the entries ahead of a completed symbol ended at least one symbol's
@@ -301,7 +305,7 @@ Open:
   measured in simulation, not specified.
 - Routed slack varies between builds and reroutes, and the margins are
   small (release-7 +9.73 / +2.01 ps, release-9 +5.14 / +3.43 ps, release-10
-  +6.06 / +6.86 ps at sign-off). The repair's placement estimate of a
+  +6.06 / +6.86 ps, release-11 +9.79 / +5.07 ps at sign-off). The repair's placement estimate of a
   changed net falls short of its route, round 2's slew and setup repairs can
   take back the hold that its hold step made (release-10), and every eco
   reroute lays all signal wires again from their guides, so the clock-slew
@@ -309,9 +313,13 @@ Open:
   +7.4 ps to +6.1 / +1.9 ps. A fanout or wire-length limit in the placement
   repair, and a reroute of the touched nets alone, would address the
   causes; both need a new build.
-- clk insertion delay at SS: 382.0 ps against the plan's 300 ps, and clk
-  skew between flops: 56.3 ps against 40 ps (own check, release-10;
-  release-7 had 366.3 and 50.7 ps). Three trees were built (runs cts-1,
+- clk insertion delay at SS: 388.4 ps against the plan's 300 ps, and clk
+  skew between flops: 76.0 ps against 40 ps (own check, release-11;
+  release-10 had 382.0 and 56.3 ps, release-7 366.3 and 50.7 ps). In
+  release-11 the latest flops are four of u_operand_rf entry 24 that the
+  clock-slew stage put behind a buffer of their own, 11 ps after the next
+  latest (entry 31, 377.1 ps), and the earliest are tone-buffer and
+  channel-store registers at 312.4 ps. Three trees were built (runs cts-1,
   cts-2 and cts-3). What limits the third is the depth under the widest
   gates (u_envelope.snapshot_clk, 1,797 flops, and
   u_symbol_control.u_tone_queue.second_clk, 244 flops spread 232 um), to
@@ -363,9 +371,9 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model tests, the four formal checks (`make formal`), the
+It runs the model tests, the five formal checks (`make formal`), the
 verdict's failing input (`make test-signoff-verdict`), the crossing test
-across a reset with its failing input (`make crossing-test`), checks the
+across a reset with its three failing inputs (`make crossing-test`), checks the
 vectors against the model, runs
 `signoff run signoff/eddy_dfs.toml --only lock,design,bench,coverage,mutants`,
 builds the design through placement (`make flow-ci`, eight threads) with the
@@ -382,6 +390,6 @@ A stage reruns when the content of its inputs or its thread count changes.
 `make own-checks` and `make test-own-checks` run the own checks on the final
 database, and `make signoff` does everything.
 
-The figures above come from run release-10 (built as described under "How
-release-10 was built", signed off at commit 7609eb3) and its sign-off run.
+The figures above come from run release-11 (built as described under "How
+release-11 was built", signed off at commit 7d28058) and its sign-off run.
 Earlier runs and their commits are in runs/README.rst.
