@@ -378,8 +378,8 @@ vectors against the model, runs
 `signoff run signoff/eddy_dfs.toml --only lock,design,bench,coverage,mutants`,
 builds the design through placement (`make flow-ci`, eight threads) with the
 floorplan check and its two failing inputs, and runs `signoff run --early` on
-the placed database. A clean checkout at commit 42f8d08 with an empty HOME
-and a cleared environment took 10.1 minutes (608 s), with nothing else running.
+the placed database. A clean checkout at commit 664a4ff with an empty HOME
+and a cleared environment took 9.2 minutes (552 s), with nothing else running.
 
 Single stages: `make synth`, `make floorplan`, `make pdn`, `make scan`,
 `make place`, `make cts`, `make shift-hold`, `make route`, `make eco` (the
