@@ -10,8 +10,8 @@ interface specification.
 Rows R1 to R8 are the serious findings of the plan's review, R9 to R17 its lesser
 ones, and S1 to S5 the cases of the second review. The last two columns name the
 bench run (by its plusargs), assertion or flow run that covers the case, and its
-result. Bench and layout results are from run release-10, the build of main's
-flow whose sign-off run judged the frozen RTL and its final layout (its bench check ran all
+result. Bench and layout results are from run release-11, the build of main's
+RTL and flow whose sign-off run judged the RTL and its final layout (its bench check ran all
 twelve runs on the RTL and its gate-level check on the netlists); the records
 are in runs/.
 
@@ -89,8 +89,8 @@ are in runs/.
      - Each macro is clocked about 30 ps ahead of its pin registers, and the
        remaining hold cells are counted in the size estimate and the channels.
      - SRAM clock lead in the layout figures check and hold at FF in the
-       sign-off, both on release-10's final database
-     - passed: SRAM clock lead 54.1 ps at FF, hold at FF +6.86 ps
+       sign-off, both on release-11's final database
+     - passed: SRAM clock lead 37.1 ps at FF, hold at FF +5.07 ps
    * - R8
      - The stage budget allowed 70 ps for the scan flop, which takes 96 to 114 ps
        in LVT and 124 to 154 ps in RVT, and its sum was wrong (762 ps, not 700).
@@ -117,10 +117,10 @@ are in runs/.
        with them.
      - low
      - About 9,500 flops and chains of about 600.
-     - synthesis count in the sign-off of release-10, and the scan shift
-       simulation of all 16 chains on release-10's final netlist
-     - estimate missed: 13,680 registers at synthesis and chains of 854 to 855
-       flops. The shift through all 16 chains passed on release-10's final netlist.
+     - synthesis count in the sign-off of release-11, and the scan shift
+       simulation of all 16 chains on release-11's final netlist
+     - estimate missed: 13,688 registers at synthesis and chains of 855 to 856
+       flops. The shift through all 16 chains passed on release-11's final netlist.
    * - R12
      - Accumulating four energies in one cycle needed eight squarers.
      - low
@@ -134,7 +134,7 @@ are in runs/.
        control flops on the ungated clock qualify.
      - test=reset_compute, test=reset_config, and the four-state reset
        simulation
-     - passed; the reset simulation on release-10's final netlist left no control
+     - passed; the reset simulation on release-11's final netlist left no control
        output unknown
    * - R14
      - One modulation field could not describe two users with different
@@ -148,9 +148,11 @@ are in runs/.
        stay within the sign-off skew at both corners.
      - low
      - The clock tree serves them as one balanced group, with a 44 ps budget.
-     - port-register skew in the sign-off of release-10 (clocks check)
-     - passed in both modes: clk port registers within 13.0 ps of the mean at SS (signoff-4 had missed with 56.4 ps; fixed by delay buffers in
-       the eco stage from run route-5 on)
+     - port-register skew in the sign-off of release-11 (clocks check)
+     - passed in both modes: clk port registers within 17.6 ps of the mean at SS
+       in the func mode, against 44.4 ps. The eco stage puts a delay buffer
+       ahead of any port register more than 25 ps early; in release-11 it
+       found none.
    * - R16
      - A register access whose handshake spans cfg_rst_n can be performed twice.
      - low

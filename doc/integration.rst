@@ -9,7 +9,7 @@ instances are independent. Each has its own streams, resets and register port, a
 both can run on the same clk and cfg_clk. Both are built with the same LANES, which
 software can read in the LANES register.
 
-The views now in handoff/ are built from the final database of run release-10,
+The views now in handoff/ are built from the final database of run release-11,
 which its sign-off run judged; every item that it still misses is listed
 under Open items at the end.
 
@@ -116,15 +116,15 @@ scan, shift mode        scan_*, and every port in shift     both       2.0 ns
 ======================  ==================================  =========  ==========
 
 The budgets assume that the SoC's registers at the other end of each port are
-clocked at that mean arrival. On the hand-off database (run release-10, extracted)
+clocked at that mean arrival. On the hand-off database (run release-11, extracted)
 the mean arrival after the clock pin is:
 
 ==========  =========  ==========  ==========
 clock       mode       SS          FF
 ==========  =========  ==========  ==========
-clk         func       344.8 ps    230.7 ps
-clk         shift      333.9 ps    222.4 ps
-cfg_clk     both       335.3 ps    209.5 ps
+clk         func       329.2 ps    220.5 ps
+clk         shift      320.0 ps    214.8 ps
+cfg_clk     both       310.6 ps    193.8 ps
 ==========  =========  ==========  ==========
 
 The SoC's clock tree must therefore reach the block's clk and cfg_clk pins that
@@ -218,8 +218,8 @@ Scan
 ----
 
 The block has 16 scan chains on scan_in[15:0] and scan_out[15:0], with scan_en, all
-on the south edge. In run release-10 the chains hold 854 to 855 flops each, so one load
-takes 855 cycles (8.6 us at 100 MHz). The order of the flops comes from the hand-off
+on the south edge. In run release-11 the chains hold 855 to 856 flops each, so one load
+takes 856 cycles (8.6 us at 100 MHz). The order of the flops comes from the hand-off
 netlist, since the flow stitches the chains after placement.
 
 In shift mode scan_en is 1, and clk and cfg_clk are both driven at 100 MHz from one
@@ -230,14 +230,14 @@ latch (DLLx1) separates them from the compute flops that follow, because the two
 clock trees have different insertion delays. scan_en also enables every clock gate,
 so every gated clock runs during shift. Each chain's output is gated with scan_en,
 so scan_out stays low in functional operation. scan_en reaches every scan flop and
-clock gate through a large buffer tree, and the SS model of route-1 asked for it up
-to 2.0 ns before the clk edge, well inside the 10 ns shift period.
+clock gate through a large buffer tree, and the hand-off's SS model asks for it up
+to 2.1 ns before the clk and cfg_clk edges, well inside the 10 ns shift period.
 
 Power and bumps
 ---------------
 
 At the typical corner, with the activity of the bench's workload run and each SRAM
-taken at 3 mW, one instance draws 72.7 mW (sign-off of run release-10), so the two
+taken at 3 mW, one instance draws 72.6 mW (sign-off of run release-11), so the two
 instances draw about 145 mW.
 
 The block is fed only from the SoC's bumps on its M9 straps, and the SoC must
@@ -254,8 +254,8 @@ y = 15.8, 65.8, 115.8, 165.8 and 215.8 um, so each rail reaches within about 30 
 of every edge. The sign-off configuration lists the points after each has moved
 onto its strap.
 
-With this map the static drop of release-10's layout at the workload's power is
-2.42% on VDD and 2.39% on VSS, against 3% (sign-off of run release-10). That 3% is the block's share
+With this map the static drop of release-11's layout at the workload's power is
+2.46% on VDD and 2.40% on VSS, against 3% (sign-off of run release-11). That 3% is the block's share
 only, from its M9 straps down to the cells. The drop in the SoC's grid, bumps and
 package adds to it, so the SoC's budget down to the block's M9 must leave room for
 it. A coarser map or a different feed needs the block's drop judged again with the
@@ -264,16 +264,16 @@ real feed points.
 Open items and estimates
 ------------------------
 
-The sign-off of run release-10 gave SIGNOFF PASS, with setup +6.06 ps at SS
-and hold +6.86 ps at FF. The hand-off still carries these items (signoff/pending
+The sign-off of run release-11 gave SIGNOFF PASS, with setup +9.79 ps at SS
+and hold +5.07 ps at FF. The hand-off still carries these items (signoff/pending
 and the run records):
 
 - The clk tree misses two of the plan's budgets at SS (own check on the final
-  database of run release-10, with extracted wires): the latest flop's insertion
-  delay is 382.0 ps against 300 ps, and the spread over every flop is 56.3 ps
+  database of run release-11, with extracted wires): the latest flop's insertion
+  delay is 388.4 ps against 300 ps, and the spread over every flop is 76.0 ps
   against 40 ps. Timing closes with both, and the port registers pass the
   sign-off's skew check against the mean arrival that the budgets count from
-  (13.0 ps at SS against 44.4 ps).
+  (17.6 ps at SS against 44.4 ps).
 - clk, rst_n, cfg_clk and cfg_rst_n lie within 0.3 um of each other on the
   south edge. The abstract leaves a way into each of them (the flow keeps the
   layer above every boundary pin free of the block's wires, 1.4 um into the
@@ -282,7 +282,7 @@ and the run records):
   derate, so every internal timing figure that passes through an SRAM is an
   estimate. It also has no layout, so its eight cells in the GDS are empty.
 - The power figure rests on the assumed 3 mW for each SRAM.
-- The block's hold slack is a few ps (6.86 ps at FF in release-10, 2.01 ps in
-  release-7), and its setup slack varies between builds (+6.06 ps in
-  release-10, +9.73 ps in release-7, +0.23 ps in release-6). Flat timing of the SoC with two instances has
-  not been run; leave a few ps of hold margin at the block's ports.
+- The block's hold slack is a few ps (5.07 ps at FF), and its setup slack
+  varies between builds of the same flow (the run records give the earlier
+  builds' figures). Flat timing of the SoC with two instances has not been
+  run; leave a few ps of hold margin at the block's ports.

@@ -584,7 +584,8 @@ macro clock ahead of its pin registers    30 ps, at least  SRAM hold at FF      
                                                                                         FF (met)
 cfg_clk                                   no tight budget  5 ns period, crossings       route-1: latest 99.9 ps
                                                            timed without clock latency  at SS; release-10: mean
-                                                                                        335.3 ps at SS
+                                                                                        335.3 ps; release-11:
+                                                                                        mean 310.6 ps at SS
 clk against cfg_clk in shift              half a period    lockup latch at the chain    route-1: 139.1 ps at SS;
                                                            junction                     release-10: mean arrivals
                                                                                         12.5 ps apart at SS;
@@ -649,7 +650,7 @@ Synthesized size by unit
 The first synthesis replaced the estimate. With three lanes the block's planned
 size is now about 65,000 synthesized and 80,000 placed cells, and it is neither
 padded nor cut to meet the first figure. The table splits the synthesis of run
-release-11 (66,645 standard cells and 13,682 flip-flops, the eight macros aside)
+release-11 (66,672 standard cells and 13,688 flip-flops, the eight macros aside)
 over the units of the estimate. It is made by scripts/unit_sizes.py from the
 synthesized netlist.
 
@@ -657,14 +658,14 @@ synthesized netlist.
 unit                                               planned  synthesized  registers
 =================================================  =======  ===========  =========
 operand register file                              16,000   11,614       1,792
-complex multiplier and subtract                    7,000    7,447        440
-lag lanes (3)                                      12,000   15,684       2,791
-envelope unit                                      6,000    9,458        2,763
-energy accumulators                                2,500    3,698        331
-SRAM control, pin registers and their hold cells   4,500    4,631        2,357
-mapper                                             1,000    2,521        261
-streams, symbol control, registers and crossings   2,500    11,592       2,947
-total                                              51,500   66,645       13,682
+complex multiplier and subtract                    7,000    7,437        440
+lag lanes (3)                                      12,000   15,706       2,791
+envelope unit                                      6,000    9,450        2,763
+energy accumulators                                2,500    3,676        331
+SRAM control, pin registers and their hold cells   4,500    4,587        2,357
+mapper                                             1,000    2,536        261
+streams, symbol control, registers and crossings   2,500    11,666       2,953
+total                                              51,500   66,672       13,688
 =================================================  =======  ===========  =========
 
 A flip-flop is counted with the module that declares its register in the RTL.

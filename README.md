@@ -47,7 +47,7 @@ in that run.
 | hold, shift mode | slack at least 0 | passed (slack check, both modes) | release-11 |
 | tone slots (cycles a tone x lanes) | at most 33 | 11 x 3 = 33 | release-11, bench workload run |
 | sustained symbol interval | at most 15,300 cycles | 11,264 | release-11, bench workload run |
-| placed cells | about 50,000 | 82,377 with taps and 8 macros, fillers aside (66,645 standard cells at synthesis) | release-11, the last route's component count |
+| placed cells | about 50,000 | 82,377 with taps and 8 macros, fillers aside (66,672 standard cells at synthesis) | release-11, the last route's component count |
 | utilization (cells, taps and macros over the core, no fill) | 56% | 56.59% (within the own check's 55.0 to 57.0) | release-11, own check |
 | SLVT share | at most 35% of cells | 15.06% | release-11, own check |
 | core outline | aspect at most 2:1, die at most 43,134 um2 | 181.9 x 227.3 um core in a 186.2 x 231.7 um die (43,133 um2), 1.25 | release-11 |
@@ -83,7 +83,7 @@ release-11 are its routed design (above), its placement
 The first estimate of about 50,000 cells was replaced by the first synthesis:
 with three lanes the planned size is about 65,000 synthesized and 80,000
 placed cells, and the design is neither padded nor cut to meet the first
-figure. The synthesis of release-11 (66,645 standard cells and 13,682
+figure. The synthesis of release-11 (66,672 standard cells and 13,688
 flip-flops, the eight macros aside) splits over the units of the estimate
 as below (scripts/unit_sizes.py, the specification's section "Synthesized
 size by unit"); release-11 placed 82,377 cells with taps, macros and the
@@ -92,14 +92,14 @@ tree, hold and repair buffers.
 | unit | planned | synthesized | registers |
 |---|---|---|---|
 | operand register file | 16,000 | 11,614 | 1,792 |
-| complex multiplier and subtract | 7,000 | 7,447 | 440 |
-| lag lanes (3) | 12,000 | 15,684 | 2,791 |
-| envelope unit | 6,000 | 9,458 | 2,763 |
-| energy accumulators | 2,500 | 3,698 | 331 |
-| SRAM control, pin registers and their hold cells | 4,500 | 4,631 | 2,357 |
-| mapper | 1,000 | 2,521 | 261 |
-| streams, symbol control, registers and crossings | 2,500 | 11,592 | 2,947 |
-| total | 51,500 | 66,645 | 13,682 |
+| complex multiplier and subtract | 7,000 | 7,437 | 440 |
+| lag lanes (3) | 12,000 | 15,706 | 2,791 |
+| envelope unit | 6,000 | 9,450 | 2,763 |
+| energy accumulators | 2,500 | 3,676 | 331 |
+| SRAM control, pin registers and their hold cells | 4,500 | 4,587 | 2,357 |
+| mapper | 1,000 | 2,536 | 261 |
+| streams, symbol control, registers and crossings | 2,500 | 11,666 | 2,953 |
+| total | 51,500 | 66,672 | 13,688 |
 
 ### How release-11 was built
 
