@@ -236,6 +236,20 @@ hand-off views and margins            713 (views 26, models     2.9
 The flow to the final stage and GDS took 8,358 s, without the first route
 run.
 
+Hand-off documents
+------------------
+
+The manifest of 7d28058 carried copies of the specification and the
+integration notes from before they gave release-11's figures. After those
+documents were corrected (45c1f1c), ``make handoff-update NUM_THREADS=8``
+ran at 45c1f1c in the repository's own checkout with its build folder
+pointed at this build. It rewrote every view from the same final database
+(views 25 s, models 36, 35 and 36 s, SDC 88 and 65 s, margins 158, 159 and
+205 s). The LEF, the three Liberty models and the two SDC came out
+byte-identical to 7d28058's, and the models matched the block's margins (769
+of 769 arcs at SS, FF and TT); only the manifest's repository line and the
+hashes of doc/spec.rst and doc/integration.rst changed.
+
 Not done
 --------
 

@@ -185,9 +185,10 @@ netlist with and without physical-only cells, the SPEF, the func and shift
 SDC for the SoC, a Liberty timing model at SS, FF and TT (each corner in a
 session of its own), and the specification, interface specification,
 integration notes and model. The small text views (LEF, Liberty, SDC and the
-manifest) are committed in handoff/, from run release-11 (manifest written
-at commit 883a519, whose document copies still name release-10's sign-off
-figures; the documents were brought to release-11's figures after it), and
+manifest) are committed in handoff/, from run release-11 (views written at
+commit 883a519; the manifest rewritten by `make handoff-update` at commit
+45c1f1c, whose copies of the specification and the integration notes give
+release-11's figures, with every view byte-identical), and
 the rebuilt check compares them with a rebuild; the GDS, netlists and SPEF
 stay out of git, with their sha256 in the manifest. `make handoff-update`
 copies a new build into handoff/. Since the route stage does not repeat
