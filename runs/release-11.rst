@@ -249,6 +249,12 @@ pointed at this build. It rewrote every view from the same final database
 byte-identical to 7d28058's, and the models matched the block's margins (769
 of 769 arcs at SS, FF and TT); only the manifest's repository line and the
 hashes of doc/spec.rst and doc/integration.rst changed.
+``make signoff NUM_THREADS=8 ROUTE_THREADS=12 SIGNOFF_JOBS=8`` at 802123e
+(the corrected manifest), without ``--record``, found every stage up to
+date and gave SIGNOFF PASS with 31 checks passed, the record check
+comparing with runs/signoff.csv; the own checks gave the figures above,
+their failing inputs failed, and the verdict passed (2,169 s, 10.1 GB at
+most).
 
 Not done
 --------

@@ -222,11 +222,17 @@ or a failing test, and names it in its commit.
 
 Main's flow is signed off on run release-11, a build from an empty folder of
 the current RTL (see above): `make signoff` at 7d28058 gave SIGNOFF PASS
-and every own check passes or stands in signoff/pending.
+and every own check passes or stands in signoff/pending. Repeated at
+802123e on the same build, after the documents and the hand-off manifest
+were corrected, it gave SIGNOFF PASS with 31 checks passed, the record
+check comparing every figure with runs/signoff.csv (2,169 s), and the same
+own results.
 
 Closed:
 - Specification, interface specification, integration notes and design review
-  table, each review row naming its test or run and result (doc/).
+  table, each review row naming its test or run and result (doc/). Where they
+  name the hand-off or the sign-off they give release-11's figures, and the
+  hand-off manifest (written at 45c1f1c) carries these documents.
 - Bit-exact reference model and generated test vectors (model/, tests/cases/).
 - RTL of every unit at full size, LANES = 3 (rtl/), with the repairs
   above.
